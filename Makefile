@@ -1,0 +1,38 @@
+# dsd2pcm build and check targets. Everything is written under build/.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CONFIG := signoff/dsd2pcm.toml
+
+.PHONY: all tables tables-check bench mutants coverage fourstate early ci signoff clean
+
+all: tables-check bench fourstate
+
+# table contents and output shift
+tables:
+	$(PYTHON) scripts/gen_tables.py
+
+tables-check:
+	mkdir -p build/tables/tests/cases build/tables/rtl
+	$(PYTHON) scripts/gen_tables.py --root build/tables
+	diff -q build/tables/tests/cases/partial_sums.hex tests/cases/partial_sums.hex
+	diff -q build/tables/rtl/d2p_filter_pkg.sv rtl/d2p_filter_pkg.sv
+
+# bench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
+# four-state simulation of the RTL after reset
+fourstate:
+	bash tests/fourstate/run.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,350 @@
+dsd2pcm interface
+=================
+
+The converter receives DSD payload, time stamps and configuration over one 64-bit AXI4-Stream from the network engine, and sends one packet of 128 PCM samples per output instant over a second 64-bit AXI4-Stream to the audio packetizer. Output instants come from the media-clock count on ``media_time``. This document gives everything that is visible at the ports and in the configuration state. How the block is built is in the dsd2pcm specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - Core clock, 909 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - clk (asynchronous assertion allowed)
+     - Core reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - clk
+     - Ingress data
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     - Ingress valid
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk
+     - Last beat of an ingress packet
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk
+     - Ingress ready, driven from a register
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - clk
+     - Egress data, driven from a register
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - Egress valid, driven from a register
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - Last beat of an egress packet, driven from a register
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     - Egress ready, used in the same cycle
+   * - ``clk_media``
+     - 1
+     - in
+     -
+     - Media clock, 22.5792 MHz, asynchronous to ``clk``
+   * - ``rst_media_n``
+     - 1
+     - in
+     - clk_media (asynchronous assertion allowed)
+     - Media reset, active low
+   * - ``media_time``
+     - 32
+     - in
+     - clk_media
+     - Media-clock count from the PTP servo
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - 16
+     - in
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     -
+     - Scan chain outputs
+
+Both streams follow AXI4-Stream: a beat is transferred in a cycle in which valid and ready are both high at the rising edge of ``clk``. The ingress source must hold ``s_axis_tdata`` and ``s_axis_tlast`` stable while ``s_axis_tvalid`` is high and ``s_axis_tready`` is low. The block does the same on the egress. ``scan_en`` must be 0 whenever the block is used functionally.
+
+Channels, streams and DSD bits
+------------------------------
+
+The block converts 128 channels. Channel ``c`` belongs to stream ``c / 16`` (integer division), so there are eight streams of 16 channels. All channels of one stream share one time base.
+
+Each channel has a DSD bit history indexed by a 16-bit bit index ``j`` that wraps at 65,536. A bit of value 1 stands for +1 and a bit of value 0 for -1. The block stores the most recent 2,048 bits of every channel, in eight slots of 256 bits. Bit ``j`` lives in slot ``(j / 256) mod 8`` at position ``j mod 256``. A slot holds whatever block was last written to it, so the network engine must write each block before an instant needs it and must not overwrite it while it is still needed (see Collisions).
+
+Ingress packets
+---------------
+
+Every packet starts with a header beat. Bits 63 to 60 of the header give the packet type. Bits that the table below does not name are ignored and should be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Header fields
+     - Beats after the header
+   * - 0x0
+     - flush
+     - none
+     - 0
+   * - 0x1
+     - payload
+     - channel [46:40], block index [7:0]
+     - 4
+   * - 0x2
+     - time stamp
+     - stream [58:56], bit index [47:32], media time [31:0]
+     - 0
+   * - 0x3
+     - rate
+     - stream [58:56], rate [31:0]
+     - 0
+   * - 0x4
+     - channel enable
+     - stream [58:56], enable mask [15:0]
+     - 0
+   * - 0x5
+     - table load
+     - start address [41:32], word count minus one [9:0]
+     - 2 per word
+
+A packet is well formed when ``s_axis_tlast`` is set on exactly its last beat, as counted in the table. Types 0x6 to 0xF are unknown.
+
+Payload. The four data beats carry the 256 bits of block ``b`` (the block index) of one channel, so bits ``256 b`` to ``256 b + 255`` of its history. Data beat ``i`` (0 to 3) carries bits ``256 b + 64 i`` (in bit 0) to ``256 b + 64 i + 63`` (in bit 63). The block is written to slot ``b mod 8`` of the channel. Bits 7 to 3 of the block index are not stored.
+
+Time stamp. The stamp says that bit ``B0`` (the bit index field) of every channel of the stream lies exactly at media time ``T0``. It is held until an instant applies it (see Time base).
+
+Rate. The rate ``R`` is the stream's speed in DSD bits per media cycle, as an unsigned binary fraction of 32 bits. DSD256 on a 22.5792 MHz media clock is 0x8000_0000 (0.5 bit per media cycle).
+
+Channel enable. Bit ``i`` of the mask enables channel ``16 s + i`` of stream ``s``. A disabled channel's samples are 0.
+
+Table load. Word ``k`` of the packet (from 0) is written to table address ``(A + k) mod 1024``, where ``A`` is the start address. The first beat of a word carries its bits 63 to 0 and the second its bits 127 to 64. The word count is the field plus one (1 to 1,024).
+
+Flush. A flush packet does nothing. It exists for the rule after a core reset below.
+
+Malformed and unknown packets
+-----------------------------
+
+A packet that ends early (``s_axis_tlast`` before its last beat), a packet that runs long (no ``s_axis_tlast`` on its last beat) and a packet of unknown type are rejected. Beats are accepted and dropped up to and including the next beat with ``s_axis_tlast``, and the rejected-packet count goes up by one.
+
+What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes each word whose two beats arrived before the fault, so a short table load leaves its first words written.
+
+Configuration state
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Per
+     - Width
+     - After a core reset
+     - Set by
+   * - Rate
+     - stream
+     - 32
+     - 0x8000_0000
+     - rate packet
+   * - Enable mask
+     - stream
+     - 16
+     - 0xFFFF
+     - channel enable packet
+   * - Pending time stamp
+     - stream
+     - 48 and a valid flag
+     - none pending
+     - time stamp packet
+   * - Position and anchored flag
+     - stream
+     - 48 and 1
+     - not anchored
+     - instants (see Time base)
+   * - Partial-sum tables
+     - 1,024 words
+     - 128
+     - kept
+     - table load packet
+   * - DSD bit history
+     - channel
+     - 2,048
+     - kept
+     - payload packet
+   * - Dropped-instant count
+     - block
+     - 8
+     - 0
+     - instants
+   * - Rejected-packet count
+     - block
+     - 8
+     - 0
+     - ingress packets and stale time stamps
+
+Counts wrap at 256. Rate words, enable masks and time stamps are taken by the time base at the start of each instant, so one that arrives during an instant applies from the next instant on.
+
+Output instants
+---------------
+
+The media domain compares bits 31 to 6 of ``media_time`` with those of the last instant. An instant is raised when they differ, and its time ``T`` is the value of ``media_time`` in that cycle. A count that advances by one each media cycle gives an instant every 64 media cycles (352.8 kHz), on the cycle in which the count reaches a multiple of 64. A count that stalls gives no instant, and a count that steps across a 64 boundary gives one instant at the new value, forward or backward.
+
+The first count seen after a media reset only sets the reference. The first instant after that is not reported to the core. Instants are reported from the second one on.
+
+The core processes instants one at a time, in order. One more can wait while an instant is in progress. An instant that arrives while one is in progress and one is waiting is dropped, and the dropped-instant count goes up by one.
+
+Time base
+---------
+
+Each stream has a 48-bit position in DSD bits, with 16 integer and 32 fraction bits, and a flag that says whether it is anchored. At the start of each instant of time ``T`` the time base updates every stream as follows, in this order.
+
+1. A pending time stamp ``(B0, T0)`` is examined. Let ``d = T - T0`` as a signed 32-bit number. If ``0 <= d <= 255``, the position becomes ``B0 * 2^32 + d * R`` (modulo 2^48), the stream is anchored and the stamp is used up. If ``d > 255``, the stamp is stale. It is used up and the rejected-packet count goes up by one. If ``d < 0``, the stamp stays pending.
+2. Otherwise, if the stream is anchored, let ``e = T - T_last`` as a signed 32-bit number, where ``T_last`` is the time of the previous instant that the core processed. If ``-255 <= e <= 255``, the position becomes ``position + e * R`` (modulo 2^48). Otherwise the stream stops being anchored.
+
+``T_last`` becomes ``T`` after every instant. Two stamps for one stream before an instant leave the later one pending. A stamp for an instant already past by more than 255 media cycles is stale.
+
+The position ``P`` of an anchored stream at instant ``T`` gives, for every channel of the stream:
+
+- the bit index ``n = P[47:32]``,
+- the filter phase ``p = P[31:29]``,
+- the blend fraction ``a = P[28:13]`` (16 bits, unsigned).
+
+Sample value
+------------
+
+The partial-sum table word at address ``{s, g}`` (stored phase ``s`` from 0 to 3, group ``g`` from 0 to 255) holds eight signed 16-bit entries, entry ``e`` in bits ``16 e + 15`` to ``16 e``. For a four-bit pattern ``b[3:0]`` the group value is
+
+- ``+entry(b[2:0])`` if ``b[3]`` is 1,
+- ``-entry(~b[2:0])`` if ``b[3]`` is 0.
+
+For phase ``q`` (0 to 7) and bit index ``m``, the phase sum ``S(q, m)`` adds 256 group values, for ``i = 0`` to ``255``, computed modulo 2^24:
+
+- for ``q < 4``: group ``{q, i}`` with ``b[k] = x(m - 4 i - k)``,
+- for ``q >= 4``: group ``{7 - q, 255 - i}`` with ``b[k] = x(m - 4 i - 3 + k)``,
+
+where ``x(j)`` is bit ``j`` of the channel's history and ``k`` runs from 0 to 3. The blend of an anchored, enabled channel is
+
+``blend = Sa * 65536 + (Sb - Sa) * a``
+
+with ``Sa = S(p, n)``, and ``Sb = S(p + 1, n)`` for ``p < 7`` or ``Sb = S(0, n + 1)`` for ``p = 7``. The sample is
+
+``y = saturate24((blend + 2^(SHIFT - 1)) >> SHIFT)``
+
+with an arithmetic shift and saturation to -2^23 to 2^23 - 1. ``SHIFT`` is the output shift of the partial-sum tables, given with the table contents (see the dsd2pcm specification). A channel that is disabled, or whose stream is not anchored, gives 0.
+
+Egress packets
+--------------
+
+Each processed instant gives one packet of 65 beats. The header beat comes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Type, 0x1 for an instant
+   * - 59:52
+     - Anchored mask, bit ``s`` set when stream ``s`` was anchored at this instant
+   * - 51:48
+     - 0
+   * - 47:40
+     - Dropped-instant count
+   * - 39:32
+     - Rejected-packet count
+   * - 31:0
+     - Instant time ``T``
+
+Sample beat ``k`` (1 to 64) carries channel ``2 k - 2`` in bits 31 to 0 and channel ``2 k - 1`` in bits 63 to 32, each as a 24-bit sample sign-extended to 32 bits. ``m_axis_tlast`` is set on beat 64. The counts in the header are those reached when the instant's processing starts, after its time stamps are examined.
+
+After every core reset the first beat sent is a single abort beat, type 0xF with all other bits 0 and ``m_axis_tlast`` set. The packetizer must discard the packet that this beat ends, because a reset can cut an instant's packet short.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 4 ``clk`` cycles
+     - Clears all core state except the tables and the bit history
+   * - ``rst_media_n`` low
+     - 4 ``clk_media`` cycles
+     - Clears the media domain, so no instant reaches the core
+
+``rst_n`` is synchronised inside the block. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third rising edge of ``clk`` at which ``rst_n`` is sampled low, one cycle before the rest of the core is cleared, and stay low until the core has left reset. No beat is transferred in either direction while the logic behind the port is in reset. ``m_axis_tvalid`` can fall while a beat is offered and not yet taken, so a reset is the only case in which the block withdraws a beat.
+
+After a core reset the parser drops every beat up to and including the first one with ``s_axis_tlast``. The network engine must therefore end any packet that the reset interrupted and then send one flush packet before any other packet. Without the flush packet the first whole packet after the reset would be lost.
+
+A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. A core reset alone ignores any instant raised during the reset, and the core reports instants from the next one raised after it has left reset.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table load while an instant is in progress
+     - The table load packet is held (``s_axis_tready`` low on its first data beat) until the instant ends. While a table load packet is being written, no instant starts, so every instant uses one table content. An instant that arrives meanwhile waits, and may be dropped if two arrive.
+   * - Payload block for a slot that the running instant reads
+     - The order is free. Each 256-bit slot is read whole, so each channel's sample uses the old or the new block, never a mix of the two.
+   * - Time stamp for an instant already past
+     - Stale when more than 255 media cycles past: counted and ignored. Within 255 it anchors the stream at the next instant.
+   * - Two time stamps before one instant
+     - The later one is used.
+   * - Rate word changing during an instant
+     - Used from the next instant on.
+   * - Configuration packet ending within 16 ``clk`` cycles before an instant starts
+     - The order is free. It applies to that instant or to the next.
+   * - Egress back-pressure that outlasts an instant
+     - The running instant waits at the egress, the next instant waits, and any further instant is dropped and counted.
+   * - Packet cut short by ``s_axis_tlast``, or too long
+     - Rejected and counted (see Malformed and unknown packets).
+   * - Unknown packet type
+     - Rejected and counted.
+   * - Media time stalled
+     - No instant.
+   * - Media time stepped forward or backward across a 64 boundary
+     - One instant at the new time. Streams more than 255 media cycles from the last instant lose their anchor.
+
+Throughput
+----------
+
+An instant takes at most 2,400 ``clk`` cycles from its arrival at the core to the last beat of its packet, with the egress always ready. This is below the 3,118 cycles between instants at 352.8 kHz, so no instant is dropped in steady operation.

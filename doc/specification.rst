@@ -1,0 +1,243 @@
+dsd2pcm specification
+=====================
+
+dsd2pcm converts 128 channels of DSD256 (11.2896 Mbit/s each), received from the network engine, into 24-bit PCM at 352.8 kHz. An output instant is raised every 64 cycles of the 22.5792 MHz media clock. At each instant every stream's time base gives the point in the stream's DSD bit history that the instant stands for, and the block evaluates a 1,024-tap polyphase FIR there for every channel. Behaviour at the ports, packet formats and the bit-exact sample value are in the dsd2pcm interface document. This document says how the block is built.
+
+The FIR is done by table lookup. The prototype has 8,192 taps in eight phases of 1,024 and is symmetric, so four phases are stored. DSD bits count as +1 and -1, so a group of four taps contributes one of 16 sums, and because a complemented pattern gives the negated sum only eight are stored. The tables therefore hold 4 stored phases x 256 groups x 8 sums x 16 bits = 131,072 bits, which is exactly four 256x128 SRAMs.
+
+The block is one flat level, ``dsd2pcm``, clocked by ``clk`` (909 ps) and ``clk_media`` (44.289 ns).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress parser
+     - ``d2p_ingress``
+     - AXI4-Stream slave, packet decode, payload and table word assembly, configuration writes
+   * - Window store
+     - ``d2p_window_store``
+     - Four fakeram7_256x256 behind ``d2p_sram_window``, write staging, read arbiter, read buses to the lanes
+   * - Media capture
+     - ``d2p_media_capture``
+     - ``media_time`` register, instant detection, held time, toggle flag and media alive
+   * - Time base
+     - ``d2p_time_base``
+     - Instant arrival, pending instant, rate and stamp registers, eight 48-bit position accumulators
+   * - Sequencer
+     - ``d2p_sequencer``
+     - Instant and pass control, table addresses, crossbar select, window fetch schedule
+   * - Partial-sum tables
+     - ``d2p_table_store``
+     - Four fakeram_256x128 behind ``d2p_sram_table``, write port, 4x4 word crossbar
+   * - Lookup lane (x ``LANES``)
+     - ``d2p_lane``
+     - Window buffer, pattern extraction, four 8:1 sum selects, two accumulators
+   * - Interpolator
+     - ``d2p_interpolator``
+     - Blend, round and saturate to 24 bits
+   * - Egress formatter
+     - ``d2p_egress``
+     - Header and sample packing, output FIFO, skid buffer and AXI4-Stream master
+   * - Clock and reset
+     - ``d2p_clock_gate``, ``d2p_sync``, ``d2p_reset_sync``
+     - Clock-gate, synchronizer and reset wrappers
+
+``LANES`` is 8. Eight lanes serve a stream's 16 channels in two passes, so an instant takes 16 passes. Six or seven lanes would need 24 passes (3,072 cycles of the 3,118 available), and nine to twelve lanes would idle in every second pass.
+
+Data flow
+---------
+
+The ingress parser writes payload blocks into the window store and table words into the partial-sum tables, and hands rate words, enable masks and time stamps to the time base. The media capture unit raises instants in the media domain. Each instant crosses into the core, where the time base updates the eight stream positions. The sequencer then runs 16 passes. In a pass, lane ``l`` converts channel ``16 s + 8 h + l`` of stream ``s`` (``h`` is 0 for the first pass of the stream and 1 for the second). The lanes fetch their windows from the window store, step through 128 table reads, and hand their two phase sums to the interpolator. The interpolator blends and rounds eight samples per pass and passes them to the egress formatter, which sends the instant's packet.
+
+Time base
+---------
+
+Positions are 48 bits, 16 integer and 32 fraction bits of a DSD bit index. The rate ``R`` is the stream's speed in DSD bits per media cycle (0.32 unsigned). At the start of an instant of time ``T`` the time base computes every stream's new position from ``T`` exactly, as the interface document gives it: from a pending stamp, ``B0 * 2^32 + (T - T0) * R``, or from the last instant, ``position + (T - T_last) * R``. Positions therefore depend only on media times, never on the core cycle in which an instant crossed, so synchronizer jitter does not reach the samples.
+
+The products are formed by the position accumulator, which is one 48-bit register per stream with a one-cycle add loop. When an instant starts, each stream loads a step count (``T - T0`` or ``|T - T_last|``, at most 255) and a direction, and its accumulator then adds or subtracts ``R`` once per core cycle until the count is spent. A stream anchored by a stamp first loads ``B0 * 2^32``. All eight streams run in parallel, so the update takes the largest count plus two cycles, 66 cycles for the usual count of 64. The add is 48 bits wide with ``R`` zero-extended, and it cannot be pipelined because it feeds itself every cycle. We use a parallel-prefix adder and keep the load mux behind it.
+
+The accumulator holds the instant's position while the instant's passes run. The next instant, which may already be waiting, is applied only when the running instant has finished, from its own held ``T``. A waiting instant therefore never disturbs the positions of the running one.
+
+Rates, enable masks and stamps are written by the parser into staging registers. The time base copies the staged rate and mask into the active registers at the start of each instant, and examines the staged stamp then.
+
+Passes and throughput
+---------------------
+
+A pass has three parts: the window fetch, 128 steps, and the drain of the pipeline into the interpolator. The fetch of the next pass starts when the last step of the current pass has been issued, so only the fetch adds to the pass time. The instant as a whole adds the time-base update, the egress header and the final drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Count per instant
+     - Total
+   * - Crossing of the toggle and start
+     - 6
+     - 1
+     - 6
+   * - Time-base update
+     - 66
+     - 1
+     - 66
+   * - Window fetch
+     - 10
+     - 16
+     - 160
+   * - Steps
+     - 128
+     - 16
+     - 2,048
+   * - Last drain, interpolator and egress
+     - 30
+     - 1
+     - 30
+   * - Total
+     -
+     -
+     - 2,310
+
+The requirement is 352,800 instants per second, 3,118 core cycles each, so the margin is about 800 cycles. The sustained workload of the testbench measures the figure ``instant_cycles``, from the cycle in which the instant's toggle is detected in the core to the last beat of its packet, and sign-off computes ``instants_per_second = 10^9 / (0.909 * instant_cycles)`` against its minimum of 352,800.
+
+Window store
+------------
+
+Channel ``c`` lives in SRAM ``c mod 4``, at words ``8 (c / 4)`` to ``8 (c / 4) + 7``. Word ``8 (c / 4) + slot`` holds slot ``slot`` (bits ``256 k + 0`` to ``256 k + 255`` for any block ``k`` with ``k mod 8 = slot``). Bit ``i`` of the word is bit ``i`` of the block. The SRAMs have no bit mask, so a payload block is written as one whole word.
+
+Each SRAM has one port. Reads have priority, and a write waits in the write staging register until its SRAM has a free cycle. The staging register holds one word and its address, so the parser can assemble the next block while one waits. The parser stops accepting data beats while the staging register is full.
+
+The read side of each SRAM is its registered 256-bit output, broadcast to the two lanes that use that SRAM (lanes ``l`` and ``l + 4`` for SRAM ``l mod 4``), with a lane select. The SRAM's data output is only defined in the cycle after a read with ``ce_in`` high, so every lane takes it in exactly that cycle.
+
+Lane window buffer
+------------------
+
+Step ``k`` of a pass consumes bits ``n + 1 - 8 k`` down to ``n - 8 k - 7`` of the channel, a 9-bit view, because phase 7 pairs with phase 0 one bit later. A pass therefore reads bits ``n + 1`` down to ``n - 1023``, which always fall in exactly five 256-bit words. We call them ``w0`` (holding bit ``n + 1``) to ``w4``.
+
+Each lane holds three words: ``A`` (the newer of the two in use), ``B`` (the older) and ``N`` (the next older, loaded ahead). The view's top bit is at position ``t`` of the 512-bit concatenation ``{A, B}``. A pass starts with ``A = w0``, ``B = w1``, ``N = w2`` and ``t = 256 + ((n + 1) mod 256)``. After each step ``t`` falls by 8, and when it falls below 256 the lane shifts (``A`` takes ``B``, ``B`` takes ``N``, ``t`` rises by 256) and the sequencer reads the next word into ``N``, which it has 32 steps to do. The low three bits of ``t`` are fixed for the pass, so the view is a 32:1 select of 16 bits followed by an 8:1 select of 9 bits.
+
+All lanes of a pass share ``n``, so they shift in the same step. The sequencer reads the two lanes of one SRAM in consecutive cycles. The fetch at the start of a pass reads three words for each lane, six reads per SRAM, and takes 10 cycles to the first step.
+
+Partial-sum tables
+------------------
+
+The stored phase of phase ``p`` is ``s = p`` for ``p < 4`` and ``s = 7 - p`` for ``p >= 4``. Group ``g`` of stored phase ``s`` lies in bank ``(g + 2 s) mod 4`` at address ``{s, g[7:2]}``. The table address ``{s, g}`` of the interface is the logical address, and the table store maps it.
+
+Step ``k`` reads four words: groups ``2 k`` and ``2 k + 1`` of phase ``p`` and of the second phase (``p + 1``, or phase 0 one bit later when ``p = 7``). A folded phase reads groups ``255 - 2 k`` and ``254 - 2 k`` instead. For an unfolded phase the two groups fall in the bank pair ``(k + s) mod 2`` (banks 0 and 1, or 2 and 3), and for a folded phase in the pair ``(k + 1 + s) mod 2``. Every pair of adjacent phases, including the folded pairs (3, 4) and (7, next 0), then takes the two different bank pairs, so the four words always fall in four different banks and all four are read in one cycle. Plain phase-parity banking would put two reads in one bank for (3, 4).
+
+The word crossbar after the macros puts the four bank outputs in term order (first phase group ``2k``, first phase group ``2k + 1``, second phase group ``2k``, second phase group ``2k + 1``). Its select is common to all lanes.
+
+A table load writes one bank per word. Table writes are applied only while no instant is in progress (see the interface document), so they never meet a table read.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - The sequencer registers the four table addresses into the SRAMs and the crossbar select. Each lane takes its 9-bit view, forms four 4-bit patterns (reversed for a folded phase, shifted by one bit for phase 0 one bit later), and registers four 3-bit indexes and four negate flags.
+   * - R
+     - The tables are read (218 ps). The crossbar puts the four words in term order and they are broadcast to every lane. Each lane selects four 16-bit entries by index and registers them with their negate flags.
+   * - S1
+     - Each lane adds the two terms of each phase, each negated by its flag, into two 17-bit sums.
+   * - S2
+     - Each lane adds the two sums into its two 24-bit accumulators.
+
+The pattern of phase ``p`` for group ``2 k`` of an unfolded phase has bit ``j`` from view bit ``7 - j``, and group ``2 k + 1`` from view bit ``3 - j``. A folded phase takes group ``2 k`` from view bit ``4 + j`` and group ``2 k + 1`` from view bit ``j``. Phase 0 one bit later takes view bit ``8 - j`` and ``4 - j``. A pattern with bit 3 clear is complemented to form the index, and its negate flag is set.
+
+The accumulators are 24 bits. The largest possible phase sum of the generated tables is 464,887, below 2^19, so they never wrap. Stage R is the path that the floorplan is built around. Its select inputs are registered in stage A, so only the table data arrives late.
+
+Interpolator and output scaling
+-------------------------------
+
+The interpolator takes the two sums ``Sa`` and ``Sb`` of each lane, in lane order, over eight cycles after each pass. It forms ``blend = Sa * 2^16 + (Sb - Sa) * a``, a 25 x 16-bit signed-by-unsigned product added to ``Sa`` shifted, in a three-stage pipeline, then adds ``2^(SHIFT - 1)``, shifts right by ``SHIFT`` and saturates to 24 bits. A disabled channel or an unanchored stream gives 0.
+
+The table scaling fixes ``SHIFT``. The generator normalises the prototype to a DC gain of 1 in each phase and scales it by the largest power of two, ``2^G``, for which the largest group sum fits a signed 16-bit entry. For the committed prototype ``G = 18`` (largest entry 25,651). Full-scale DSD (50% modulation) is a level of 0.5, which gives a phase sum of ``0.5 * 2^18`` and must come out as ``2^23``, so the sample is the phase sum times ``2^(24 - G)``. The blend carries 16 fraction bits, so ``SHIFT = 16 + G - 24 = 10``. An all-ones DSD input (a level of 1, 6 dB over full scale) saturates at ``2^23 - 1``.
+
+The prototype is a Kaiser-windowed sinc of 8,192 taps with a cutoff of 138.6 kHz at the prototype rate of 90.3168 MHz and a beta of 9, symmetric about its centre. ``scripts/gen_tables.py`` writes the table contents (``tests/cases/partial_sums.hex``) and ``SHIFT`` (``rtl/d2p_filter_pkg.sv``).
+
+Egress formatter
+----------------
+
+The formatter sends the header beat when an instant's time-base update is done, then four beats per pass as the interpolator delivers each pair of samples. A 16-entry FIFO decouples the passes from back-pressure. The sequencer starts a pass only when the FIFO has room for its four beats, counting the beats of passes still in flight, so the FIFO never overflows and back-pressure simply stalls the passes.
+
+The output register drives ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``. It loads when it is empty or when ``m_axis_tready`` is high, using ``m_axis_tready`` directly in the same cycle. A registered copy of ``m_axis_tready`` would send a beat twice when ready rises and lose one when it falls. A two-entry skid buffer sits between the FIFO and the output register, so ``m_axis_tready`` drives only the output register's enable and the skid buffer's select. The input budget of ``m_axis_tready`` is 909 - 410 - 27 = 472 ps, enough for the enable of 66 flops behind a buffer tree.
+
+After every core reset the formatter sends the abort beat before anything else.
+
+Ingress parser
+--------------
+
+The parser registers ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` in port registers near the west pins and decodes from the registered copy. ``s_axis_tready`` is a register. Its next value depends only on internal state (the staging register's occupancy, a table load waiting for the end of an instant, and the reset), so the 292 ps budget from pin to capture (909 - 590 - 27) holds only the input flops' setup, and ``s_axis_tready`` leaves straight from a flop. Because ready is registered, the parser keeps a two-entry skid buffer after the port registers and lowers ready when one entry is in use.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 909 ps
+     - core clock pin, south edge
+   * - ``clk_media``
+     - 44.289 ns (22.5792 MHz)
+     - PTP servo, asynchronous to ``clk``
+
+Both clocks run at 10 ns in scan shift. The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). Capture is timed in ``func``.
+
+Media to core crossing. The media domain registers ``media_time`` and raises an instant whenever bits 31 to 6 differ from those of the last instant. In that cycle it stores the 32-bit time in the held-time register and toggles the flag. The flag goes through a three-stage synchronizer into ``clk``, and the held time is read as qualified data in the cycle after the synchronized flag is seen to change. The held time is stable by then, because it changes again only at the next instant, at least one media cycle (48 core cycles) later. The media-alive level crosses beside the flag through its own three-stage synchronizer. Alive falls one media cycle before a media reset clears the flag and rises one media cycle after the first instant that follows the reset. The core takes a toggle only while the synchronized alive is high. After its own reset, and whenever the synchronized alive rises, it loads the synchronized flag as its reference instead. Nothing crosses from core to media.
+
+Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. A reset does not clear the SRAMs.
+
+Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane, each lane's window buffer load, the rate and stamp registers, the write staging register and the egress FIFO.
+
+Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched by location after placement. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle at 53% starting utilization, computed from the synthesized area. The trial figure in the plan was about 275 x 184 um, from 10,000 um2 of standard cells and 16,790 um2 of macros.
+
+All eight macros stand in one row flush with the north core edge, in facing pairs: W0 W1, W2 W3, T0 T1, T2 T3, where W are the window SRAMs and T the table SRAMs. The left macro of each pair is mirrored (MY), so both pin faces open into a shared channel, and the backs of neighbouring pairs abut. The macros take 199.9 um of the row. The four channels share the rest of the core width in proportion to the wires that each carries, with at least 15 um for a window channel (about 800 wires) and 10 um for a table channel (about 410 wires), so the row fits any core of 250 um or wider. Read pins lie on the lower 37 um of each macro face, next to the logic band. Channels get a partial placement blockage, apart from a strip at their mouth for the first register stage.
+
+The logic band below the macros keeps the data flow west to east: ingress by the west pins, window store logic under the window pairs, sequencer and time base in the middle, lanes under the table pairs within about 100 um of both table channels, and interpolator and egress by the east pins. Media and scan pins are on the south edge, media in the west half and scan in the east half, with ``clk`` and ``rst_n`` at the centre.
+
+Power grid. M1 rails with M2 follow-pins, M5 and M6 straps, M5 also over the macros to their M4 supply pins, and an M8/M9 mesh that forms the block's supply pins. Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
+
+Budgets at the slow corner
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Stage R
+     - 240 ps access (218 ps plus the 10% derate of a typical-only view), 50 ps crossbar, 100 ps broadcast over up to 150 um, 90 ps 8:1 select, 30 ps setup, 27 ps uncertainty: about 540 of 909 ps
+   * - Position accumulator
+     - one-cycle 48-bit parallel-prefix add and load mux, about 400 ps
+   * - Ingress
+     - 909 - 590 - 27 = 292 ps from pin to capture and from register to ``s_axis_tready``. Port registers sit within 20 um of their pins.
+   * - Egress
+     - 909 - 410 - 27 = 472 ps, with registered outputs and ``m_axis_tready`` used directly
+   * - Media pins
+     - 50% of 44.289 ns
+   * - IR drop
+     - 2.5% per rail at TT (17.5 mV). The grid is designed for about 57 mW of macros (the stated 5 mW and 3 mW on top of the SRAM views' own power) and 40 mW of logic.
+
+Flip-flops and clock cells are LVT. SLVT comes in only through timing repair, and stays at or below 35% of cells.
+
+Kit-update ECO
+--------------
+
+The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. A script derives the banned list from the installed Liberty and the raised RC from the kit's RC settings, and writes both under ``build/``. The ECO runs on the signed-off routed database, swaps SLVT sequential cells for their LVT twins in place, replaces banned gates, repairs at the raised capacitance and routes incrementally. It may change at most 10% of instances and moves no macro or pin. The census of banned cells is reported from the first synthesis, and the first closure keeps about 20 ps of setup slack on wire-heavy paths for the capacitance increase.
