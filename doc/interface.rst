@@ -160,7 +160,7 @@ Malformed and unknown packets
 
 A packet that ends early (``s_axis_tlast`` before its last beat), a packet that runs long (no ``s_axis_tlast`` on its last beat) and a packet of unknown type are rejected. Beats are accepted and dropped up to and including the next beat with ``s_axis_tlast``, and the rejected-packet count goes up by one.
 
-What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes each word whose two beats arrived before the fault, so a short table load leaves its first words written.
+What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes each word whose two beats arrived, so a short table load leaves its first words written and a long one writes all its words.
 
 Configuration state
 -------------------
@@ -231,7 +231,7 @@ Time base
 Each stream has a 48-bit position in DSD bits, with 16 integer and 32 fraction bits, and a flag that says whether it is anchored. At the start of each instant of time ``T`` the time base updates every stream as follows, in this order.
 
 1. A pending time stamp ``(B0, T0)`` is examined. Let ``d = T - T0`` as a signed 32-bit number. If ``0 <= d <= 255``, the position becomes ``B0 * 2^32 + d * R`` (modulo 2^48), the stream is anchored and the stamp is used up. If ``d > 255``, the stamp is stale. It is used up and the rejected-packet count goes up by one. If ``d < 0``, the stamp stays pending.
-2. Otherwise, if the stream is anchored, let ``e = T - T_last`` as a signed 32-bit number, where ``T_last`` is the time of the previous instant that the core processed. If ``-255 <= e <= 255``, the position becomes ``position + e * R`` (modulo 2^48). Otherwise the stream stops being anchored.
+2. If step 1 did not set the position (no stamp pending, a stale stamp, or ``d < 0``) and the stream is anchored, let ``e = T - T_last`` as a signed 32-bit number, where ``T_last`` is the time of the previous instant that the core processed. If ``-255 <= e <= 255``, the position becomes ``position + e * R`` (modulo 2^48). Otherwise the stream stops being anchored.
 
 ``T_last`` becomes ``T`` after every instant. Two stamps for one stream before an instant leave the later one pending. A stamp for an instant already past by more than 255 media cycles is stale.
 
@@ -311,7 +311,7 @@ Resets
 
 After a core reset the parser drops every beat up to and including the first one with ``s_axis_tlast``. The network engine must therefore end any packet that the reset interrupted and then send one flush packet before any other packet. Without the flush packet the first whole packet after the reset would be lost.
 
-A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. A core reset alone ignores any instant raised during the reset, and the core reports instants from the next one raised after it has left reset.
+A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. A core reset alone ignores any instant whose flag change has passed the core's synchronizer (three ``clk`` cycles after the instant is raised) before the core leaves reset. The core reports instants from the next one on.
 
 Collisions
 ----------

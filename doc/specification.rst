@@ -59,7 +59,7 @@ Time base
 
 Positions are 48 bits, 16 integer and 32 fraction bits of a DSD bit index. The rate ``R`` is the stream's speed in DSD bits per media cycle (0.32 unsigned). At the start of an instant of time ``T`` the time base computes every stream's new position from ``T`` exactly, as the interface document gives it: from a pending stamp, ``B0 * 2^32 + (T - T0) * R``, or from the last instant, ``position + (T - T_last) * R``. Positions therefore depend only on media times, never on the core cycle in which an instant crossed, so synchronizer jitter does not reach the samples.
 
-The products are formed by the position accumulator, which is one 48-bit register per stream with a one-cycle add loop. When an instant starts, each stream loads a step count (``T - T0`` or ``|T - T_last|``, at most 255) and a direction, and its accumulator then adds or subtracts ``R`` once per core cycle until the count is spent. A stream anchored by a stamp first loads ``B0 * 2^32``. All eight streams run in parallel, so the update takes the largest count plus two cycles, 66 cycles for the usual count of 64. The add is 48 bits wide with ``R`` zero-extended, and it cannot be pipelined because it feeds itself every cycle. We use a parallel-prefix adder and keep the load mux behind it.
+The products are formed by the position accumulator, which is one 48-bit register per stream with a one-cycle add loop. When an instant starts, each stream loads a step count (``T - T0`` or ``|T - T_last|``, at most 255) and a direction. A stream anchored by a stamp first loads ``B0 * 2^32``. The accumulator then adds or subtracts ``R * 2^i`` for each set bit ``i`` of the count, one bit per core cycle, so every position is final within eight cycles of the examination. All eight streams run in parallel. The add is 48 bits wide with the shifted ``R`` zero-extended, and it cannot be pipelined because it feeds itself every cycle. We use a parallel-prefix adder and keep the load mux behind it.
 
 The accumulator holds the instant's position while the instant's passes run. The next instant, which may already be waiting, is applied only when the running instant has finished, from its own held ``T``. A waiting instant therefore never disturbs the positions of the running one.
 
@@ -68,7 +68,7 @@ Rates, enable masks and stamps are written by the parser into staging registers.
 Passes and throughput
 ---------------------
 
-A pass has three parts: the window fetch, 128 steps, and the drain of the pipeline into the interpolator. The fetch of the next pass starts when the last step of the current pass has been issued, so only the fetch adds to the pass time. The instant as a whole adds the time-base update, the egress header and the final drain.
+A pass has three parts: the window fetch, 128 steps, and the drain of the pipeline into the interpolator. The fetch of the next pass starts three steps before the end of the current one. Its first step waits until the interpolator has taken every lane's sums, ``LANES + 1`` cycles after the last step, so a pass takes 136 cycles. The instant as a whole adds the crossing, the time-base update, the egress header and the final drain.
 
 .. list-table::
    :header-rows: 1
@@ -77,32 +77,28 @@ A pass has three parts: the window fetch, 128 steps, and the drain of the pipeli
      - Cycles
      - Count per instant
      - Total
-   * - Crossing of the toggle and start
-     - 6
+   * - Crossing of the toggle, examination and time-base update
+     - 14
      - 1
-     - 6
-   * - Time-base update
-     - 66
-     - 1
-     - 66
-   * - Window fetch
+     - 14
+   * - First window fetch
      - 10
-     - 16
-     - 160
-   * - Steps
-     - 128
-     - 16
-     - 2,048
-   * - Last drain, interpolator and egress
-     - 30
      - 1
-     - 30
+     - 10
+   * - Passes
+     - 136
+     - 16
+     - 2,176
+   * - Last drain, interpolator and egress
+     - 20
+     - 1
+     - 20
    * - Total
      -
      -
-     - 2,310
+     - 2,220
 
-The requirement is 352,800 instants per second, 3,118 core cycles each, so the margin is about 800 cycles. The sustained workload of the testbench measures the figure ``instant_cycles``, from the cycle in which the instant's toggle is detected in the core to the last beat of its packet, and sign-off computes ``instants_per_second = 10^9 / (0.909 * instant_cycles)`` against its minimum of 352,800.
+The requirement is 352,800 instants per second, 3,118 core cycles each, so the margin is about 900 cycles. The sustained workload of the testbench measures the figure ``instant_cycles``, from the cycle in which the instant's toggle is detected in the core to the last beat of its packet, and sign-off computes ``instants_per_second = 10^9 / (0.909 * instant_cycles)`` against its minimum of 352,800.
 
 Window store
 ------------
@@ -146,7 +142,7 @@ Lane pipeline
    * - R
      - The tables are read (218 ps). The crossbar puts the four words in term order and they are broadcast to every lane. Each lane selects four 16-bit entries by index and registers them with their negate flags.
    * - S1
-     - Each lane adds the two terms of each phase, each negated by its flag, into two 17-bit sums.
+     - Each lane adds the two terms of each phase, each negated by its flag, into two 18-bit sums. Two negated entries of -32,768 give +65,536, so 17 bits are not enough.
    * - S2
      - Each lane adds the two sums into its two 24-bit accumulators.
 
@@ -199,7 +195,7 @@ Media to core crossing. The media domain registers ``media_time`` and raises an 
 
 Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. A reset does not clear the SRAMs.
 
-Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane, each lane's window buffer load, the rate and stamp registers, the write staging register and the egress FIFO.
+Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, the rate and stamp registers, the write staging register and each entry of the egress FIFO.
 
 Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched by location after placement. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
 

@@ -1,0 +1,39 @@
+// Window SRAM wrapper with its read data register
+module d2p_sram_window (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic [255:0] macro_data;
+  logic         reading;
+
+  fakeram7_256x256 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= chip_enable & ~write_enable;
+    end
+  end
+
+  // The macro output is defined only in the cycle after a read
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
