@@ -10,6 +10,8 @@ CONFIG := signoff/dsd2pcm.toml
 
 all: tables-check bench fourstate
 
+include flow/Makefile.inc
+
 # table contents and output shift
 tables:
 	$(PYTHON) scripts/gen_tables.py

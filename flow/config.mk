@@ -1,0 +1,87 @@
+# dsd2pcm settings for OpenROAD-flow-scripts
+
+export PLATFORM    = asap7
+export DESIGN_NAME = dsd2pcm
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Every stage
+
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
+
+# Macros
+
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Libraries and corners
+
+# Flops and clock cells take the first Vt named. Synthesis maps against
+# the slow corner, where the platform would take the fast one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraints
+
+# SDC_FILE is gone after synthesis, so the clock tree hook reads DESIGN_SDC.
+export SDC_FILE               = $(FLOW_DIR)/dsd2pcm.sdc
+export DESIGN_SDC             = $(FLOW_DIR)/dsd2pcm.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Synthesis
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock full-adder map and Yosys's early ABC pass give slow carry chains
+# at the slow corner. Without them the adders come from the carry-lookahead
+# map, and the flow's own ABC pass maps for delay.
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+
+# Floorplan
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export OUTLINE_UTILIZATION = 53
+export OUTLINE_ASPECT      = 1.5
+
+# Signals on M2 to M7. M1 holds the cell pins and rails, and M8 and M9
+# carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY        = 0.60
+
+# Repair puts long-wire buffers over the macros, up to 42 um from a free row
+# and 34 um from a channel, beyond the legalizer's default reach of 500
+# sites and 100 rows. The limits here are in microns.
+export LEGALIZER_REACH       = 40 45
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH)}
+
+# Clock tree and repair
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# The setup margin is kept for the kit update's higher wire capacitance.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 20
+
+# Final report
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
