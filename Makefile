@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/dsd2pcm.toml
 
-.PHONY: all tables tables-check bench mutants coverage fourstate early ci signoff clean
+.PHONY: all tables tables-check bench mutants coverage fourstate early ci clean
 
 all: tables-check bench fourstate
 
@@ -35,6 +35,18 @@ coverage:
 # four-state simulation of the RTL after reset
 fourstate:
 	bash tests/fourstate/run.sh
+
+# constraints and taps on the placed database
+PLACED_DB := build/flow/results/asap7/dsd2pcm/$(FLOW_VARIANT)/3_place.odb
+
+early:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DB)
+
+# the test command of continuous integration
+ci: tables-check fourstate
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) flow-check
+	$(MAKE) early
 
 clean:
 	rm -rf build/*

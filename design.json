@@ -48,6 +48,7 @@
     "files": [
       "rtl/d2p_filter_pkg.sv",
       "tb/d2p_model.sv",
+      "tb/d2p_bench_pkg.sv",
       "tb/dsd2pcm_tb.sv"
     ],
     "inc": [],
@@ -58,9 +59,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=traffic +seed=2",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_sweep +seed=2",
       "+test=ingress_reset",
       "+test=backpressure",
       "+test=table_load",

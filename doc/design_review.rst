@@ -25,15 +25,15 @@ First review
    * - A media reset clears the toggle flag and the core sees a false instant with time 0. A core reset clears the synchronizer and the core takes a held time up to 63 media cycles old.
      - serious
      - A media-alive level crosses beside the flag. The core takes toggles only while it is high, and loads the flag as its reference after its own reset and when alive rises.
-     - ``reset_core`` and ``reset_media``, each with the flag at 1 and at 0.
+     - ``core_reset`` and ``media_reset``, each with the flag at 1 and at 0.
    * - Instants detected from the low six bits of ``media_time``: a stalled count raises an instant every media cycle, and a step loses or doubles one.
      - moderate
      - An instant is raised when bits 31 to 6 change. One instant can wait in the core, and a further one is dropped and counted.
-     - ``timestamps``, with a stalled, a forward-stepping and a backward-stepping ``media_time``.
+     - ``time_base``, with a stalled, a forward-stepping and a backward-stepping ``media_time``.
    * - With synchronous resets ``s_axis_tready`` is still high at the edge at which the reset first acts, so a beat is taken by logic in reset.
      - moderate
      - The port handshake registers clear one cycle before the rest of the core. The parser drops beats up to the first TLAST after a reset.
-     - ``reset_ingress``, which asserts ``rst_n`` in each cycle of an ingress packet.
+     - ``ingress_reset``, which asserts ``rst_n`` in each cycle of an ingress packet.
    * - Gated registers whose enable is low during reset never see the synchronous reset, so rate words stay unknown.
      - moderate
      - The clock-gate wrapper opens its gate while its domain is in reset.
@@ -41,7 +41,7 @@ First review
    * - Group sums scaled to 16 bits give a phase sum of about 2^19, so a 24-bit output taken directly peaks near -24 dBFS.
      - moderate
      - 24-bit accumulators, tables scaled by a power of two, and an output shift derived from that scale.
-     - ``fullscale``, with full-scale and overdriven DSD against the model's peak and saturation.
+     - ``full_scale``, with full-scale and overdriven DSD against the model's peak and saturation.
    * - The first pass of an instant cannot be fetched ahead, because the offset is only known once the instant has arrived.
      - minor
      - The fetch is counted in the instant's cycles.
@@ -61,7 +61,7 @@ Second review
    * - A position accumulator read when the instant arrives steps by 3,118 or 3,119 cycles' worth, an error of up to 950 LSB on a 20 kHz full-scale tone.
      - serious
      - Positions are computed at each instant from its held media time, the stream's stamp and its rate in bits per media cycle, so the arrival cycle never enters.
-     - The model computes positions from media times alone, and every run compares samples bit-exactly. ``timestamps`` varies the crossing phase.
+     - The model computes positions from media times alone, and every run compares samples bit-exactly. ``time_base`` varies the crossing phase.
    * - A pending instant with no stored positions makes the running instant use the next one's positions, or makes the pending one use late ones.
      - serious
      - The pending instant keeps only its held time. Positions are updated from it when it starts, after the running instant has finished.
@@ -73,8 +73,8 @@ Second review
    * - A core reset in the middle of an egress packet merges the cut packet with the next one at the packetizer.
      - serious
      - After every core reset the egress sends one abort beat with TLAST, and the packetizer discards the packet that it ends.
-     - ``reset_core``, which resets during an egress packet and checks the abort beat.
+     - ``core_reset``, which resets during an egress packet and checks the abort beat.
    * - The parser drops beats up to the first TLAST after a reset, so when the reset falls between packets the first whole packet is lost.
      - moderate
      - The interface requires the network engine to send a flush packet after every core reset, after ending any interrupted packet.
-     - ``reset_core`` and ``reset_ingress``, which send the flush packet and check the configuration that follows it.
+     - ``core_reset`` and ``ingress_reset``, which send the flush packet and check the configuration that follows it.

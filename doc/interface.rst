@@ -160,7 +160,7 @@ Malformed and unknown packets
 
 A packet that ends early (``s_axis_tlast`` before its last beat), a packet that runs long (no ``s_axis_tlast`` on its last beat) and a packet of unknown type are rejected. Beats are accepted and dropped up to and including the next beat with ``s_axis_tlast``, and the rejected-packet count goes up by one.
 
-What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes each word whose two beats arrived, so a short table load leaves its first words written and a long one writes all its words.
+What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes a word when its second beat is taken, also when that beat ends the packet early. A short table load therefore leaves its first words written, and a long one writes all its words.
 
 Configuration state
 -------------------
@@ -221,9 +221,9 @@ Output instants
 
 The media domain compares bits 31 to 6 of ``media_time`` with those of the last instant. An instant is raised when they differ, and its time ``T`` is the value of ``media_time`` in that cycle. A count that advances by one each media cycle gives an instant every 64 media cycles (352.8 kHz), on the cycle in which the count reaches a multiple of 64. A count that stalls gives no instant, and a count that steps across a 64 boundary gives one instant at the new value, forward or backward.
 
-The first count seen after a media reset only sets the reference. The first instant after that is not reported to the core. Instants are reported from the second one on.
+The count sampled at the first rising edge of ``clk_media`` after the media domain leaves reset only sets the reference. The first instant after that is not reported to the core. Instants are reported from the second one on.
 
-The core processes instants one at a time, in order. One more can wait while an instant is in progress. An instant that arrives while one is in progress and one is waiting is dropped, and the dropped-instant count goes up by one.
+An instant starts at most 24 ``clk`` cycles after its toggle reaches the last synchronizer stage, unless another instant or a table load is in progress. The core processes instants one at a time, in order. One more can wait while an instant is in progress. An instant that arrives while one is in progress and one is waiting is dropped, and the dropped-instant count goes up by one.
 
 Time base
 ---------
@@ -307,11 +307,11 @@ Resets
      - 4 ``clk_media`` cycles
      - Clears the media domain, so no instant reaches the core
 
-``rst_n`` is synchronised inside the block. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third rising edge of ``clk`` at which ``rst_n`` is sampled low, one cycle before the rest of the core is cleared, and stay low until the core has left reset. No beat is transferred in either direction while the logic behind the port is in reset. ``m_axis_tvalid`` can fall while a beat is offered and not yet taken, so a reset is the only case in which the block withdraws a beat.
+``rst_n`` is synchronised inside the block. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third rising edge of ``clk`` at which ``rst_n`` is sampled low, one cycle before the rest of the core is cleared, and stay low until the core has left reset. No beat is transferred at the fourth rising edge at which ``rst_n`` is sampled low, at any later edge while it stays low, or at the first three edges at which it is sampled high, so no beat is transferred in either direction while the logic behind the port is in reset. ``m_axis_tvalid`` can fall while a beat is offered and not yet taken, so a reset is the only case in which the block withdraws a beat.
 
-After a core reset the parser drops every beat up to and including the first one with ``s_axis_tlast``. The network engine must therefore end any packet that the reset interrupted and then send one flush packet before any other packet. Without the flush packet the first whole packet after the reset would be lost.
+After a core reset the parser drops every beat up to and including the first one with ``s_axis_tlast``. These beats are not counted as a rejected packet. The network engine must therefore end any packet that the reset interrupted and then send one flush packet before any other packet. Without the flush packet the first whole packet after the reset would be lost.
 
-A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. A core reset alone ignores any instant whose flag change has passed the core's synchronizer (three ``clk`` cycles after the instant is raised) before the core leaves reset. The core reports instants from the next one on.
+A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. When both resets are released together from an unknown state, the core can leave reset before the media reset has acted and report one instant, with no stream anchored. ``rst_n`` should be held until the media reset has acted to avoid it. A core reset alone ignores any instant whose flag change has passed the core's synchronizer (three ``clk`` cycles after the instant is raised) before the core leaves reset. The core reports instants from the next one on.
 
 Collisions
 ----------

@@ -22,3 +22,11 @@ sdc = ["flow/dsd2pcm.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/dsd2pcm.sdc"]
+
+# Scan flops are swapped after floorplan and stitched after placement.
+# The RTL has the scan ports, with scan_out tied low, so only their wiring changes.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are inserted by the flow after synthesis"

@@ -1,0 +1,47 @@
+# dsd2pcm
+
+dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter for ASAP7 at 1.1 GHz. It takes DSD256 payload, time stamps and configuration from the network engine over a 64-bit AXI4-Stream, and at every 352.8 kHz output instant of the media clock it sends 24-bit PCM for all 128 channels over a second stream. A 1,024-tap polyphase FIR per channel is evaluated by table lookup from four 256x128 SRAMs, over a 2,048-bit bit history per channel held in four 256x256 SRAMs. The block is one flat level with eight lookup lanes.
+
+![placed dsd2pcm](runs/01-trial-place.png)
+
+The picture is the placed trial netlist of run 01: the eight macros in facing pairs along the north edge, the logic band below.
+
+## Targets and results
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 909 ps | placed WNS -16.1 ps, ideal clocks | run 01, 0648924 |
+| Instants per second | at least 352,800 | 497,100 (instant_cycles 2,213) | bench workload, 0f13a5d |
+| Outline | 3:2 at 53% | 278.64 x 185.76 um core, 53.1% | run 01, 0648924 |
+| SLVT share | at most 35% | 17.6% placed | run 01, 0648924 |
+| Kit-update census | reported | 686 banned gates, no banned sequential cell | run 01, 0648924 |
+| Sign-off | SIGNOFF PASS | not run yet | |
+
+## State
+
+Closed: specification, interface and review table; table generator; full-size RTL; reference model and testbench; constraints by mode; flow through placement on the planned floorplan; flow check.
+
+Open: clock tree, routing, GDS and the whole sign-off run; scan chain stitching; coverage; the kit-update ECO.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its asap7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+
+## Test command
+
+    make ci
+
+It regenerates the tables and compares them, runs the four-state simulation, runs `signoff run signoff/dsd2pcm.toml --only lock,design,bench,mutants`, takes the flow through placement with the flow check, and runs `signoff run --early` on the placed database.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of the block, one module per file |
+| tb/ | reference model and top-level testbench |
+| tests/ | generated test inputs and the four-state simulation |
+| flow/ | flow settings, constraints and hook scripts |
+| scripts/ | table generator, flow check and layout picture |
+| signoff/ | sign-off configuration, locked limits and the pending list |
+| doc/ | specification, interface and design review |
+| runs/ | run table and records |
