@@ -52,7 +52,9 @@ module d2p_egress (
 
   // Sample pairs
   always_ff @(posedge clk) begin
-    if (sample_valid && !sample_odd) begin
+    if (reset) begin
+      even_sample <= 24'd0;
+    end else if (sample_valid && !sample_odd) begin
       even_sample <= sample;
     end
   end
@@ -92,7 +94,11 @@ module d2p_egress (
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= push_word;
+      if (reset) begin
+        word <= 65'd0;
+      end else begin
+        word <= push_word;
+      end
     end
   end
 
@@ -119,7 +125,10 @@ module d2p_egress (
   assign skid_pop = out_load & (skid_count != 2'd0) & ~abort_pending;
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
+    if (reset) begin
+      skid_word[0] <= 65'd0;
+      skid_word[1] <= 65'd0;
+    end else if (fifo_pop) begin
       skid_word[skid_tail] <= storage[read_pointer];
     end
   end

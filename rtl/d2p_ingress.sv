@@ -1,9 +1,10 @@
 // Ingress parser. The port registers take every beat straight from the pins, and a two-entry skid
-// buffer behind them lets s_axis_tready come from a flop whose next value depends only on the skid
-// occupancy. The parser decodes one beat per cycle: payload blocks go to the window store's write
+// buffer behind them lets s_axis_tready come from a flop whose next value depends only on internal
+// state. The parser decodes one beat per cycle: payload blocks go to the window store's write
 // staging, table words to the table store, and rate, mask and stamp packets to the time base.
 // Malformed and unknown packets are dropped up to their TLAST and counted, as is everything up to
-// the first TLAST after a reset.
+// the first TLAST after a reset. While an instant is in progress or about to start, ready is high at
+// most every other cycle, so a table load header is decoded before its first data beat is taken.
 module d2p_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -31,7 +32,10 @@ module d2p_ingress (
   output logic         mask_write,
   output logic [2:0]   config_stream,
   output logic [47:0]  config_data,
-  output logic         reject
+  output logic         reject,
+
+  input  logic         instant_busy,
+  input  logic         config_hold
 );
 
   localparam logic [3:0] TYPE_FLUSH = 4'h0;
@@ -94,9 +98,15 @@ module d2p_ingress (
 
   // Port registers, loaded from the pins in every cycle
   always_ff @(posedge clk) begin
-    port_data <= s_axis_tdata;
-    port_last <= s_axis_tlast;
-    port_valid <= s_axis_tvalid;
+    if (reset) begin
+      port_data <= 64'd0;
+      port_last <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      port_data <= s_axis_tdata;
+      port_last <= s_axis_tlast;
+      port_valid <= s_axis_tvalid;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -121,11 +131,24 @@ module d2p_ingress (
   assign skid_tail = skid_head ^ skid_count[0];
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
-  // Ready counts the beat that may still arrive while it falls
-  assign ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~s_axis_tready);
+  // Ready counts the beat that may still arrive while it falls. While an instant is busy, a beat is
+  // taken only into an empty pipeline and ready then drops for a cycle, so the parser has seen every
+  // header before the beat after it is offered.
+  always_comb begin
+    if (instant_busy) begin
+      ready_next = ~s_axis_tready & (skid_count_next == 2'd0) & (state_next != STATE_TABLE_WAIT);
+    end else begin
+      ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~s_axis_tready);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (reset) begin
+      skid_data[0] <= 64'd0;
+      skid_data[1] <= 64'd0;
+      skid_last[0] <= 1'b0;
+      skid_last[1] <= 1'b0;
+    end else if (skid_push) begin
       skid_data[skid_tail] <= port_data;
       skid_last[skid_tail] <= port_last;
     end
@@ -185,8 +208,11 @@ module d2p_ingress (
                 state_next = STATE_PAYLOAD;
               end
             end
+            // Held while the time base examines the staged values
             TYPE_STAMP, TYPE_RATE, TYPE_MASK: begin
-              if (head_last) begin
+              if (head_last && config_hold) begin
+                consume = 1'b0;
+              end else if (head_last) begin
                 stamp_now = head_type == TYPE_STAMP;
                 rate_now = head_type == TYPE_RATE;
                 mask_now = head_type == TYPE_MASK;
@@ -301,22 +327,33 @@ module d2p_ingress (
 
   // Packet fields and data
   always_ff @(posedge clk) begin
-    if (payload_open) begin
-      window_channel <= head_data[46:40];
-      window_slot <= head_data[2:0];
-    end
-    if (payload_store) begin
-      assembly[payload_beat] <= head_data;
-    end
-    if (table_open) begin
-      table_address <= head_data[41:32];
-      words_left <= head_data[9:0];
-    end else if (table_write) begin
-      table_address <= table_address + 10'd1;
-      words_left <= words_left - 10'd1;
-    end
-    if (table_store) begin
-      table_low <= head_data;
+    if (reset) begin
+      window_channel <= 7'd0;
+      window_slot <= 3'd0;
+      assembly[0] <= 64'd0;
+      assembly[1] <= 64'd0;
+      assembly[2] <= 64'd0;
+      table_address <= 10'd0;
+      words_left <= 10'd0;
+      table_low <= 64'd0;
+    end else begin
+      if (payload_open) begin
+        window_channel <= head_data[46:40];
+        window_slot <= head_data[2:0];
+      end
+      if (payload_store) begin
+        assembly[payload_beat] <= head_data;
+      end
+      if (table_open) begin
+        table_address <= head_data[41:32];
+        words_left <= head_data[9:0];
+      end else if (table_write) begin
+        table_address <= table_address + 10'd1;
+        words_left <= words_left - 10'd1;
+      end
+      if (table_store) begin
+        table_low <= head_data;
+      end
     end
   end
 
@@ -340,7 +377,10 @@ module d2p_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (stamp_now || rate_now || mask_now) begin
+    if (reset) begin
+      config_stream <= 3'd0;
+      config_data <= 48'd0;
+    end else if (stamp_now || rate_now || mask_now) begin
       config_stream <= head_data[58:56];
       config_data <= head_data[47:0];
     end

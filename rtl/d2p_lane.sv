@@ -120,7 +120,9 @@ module d2p_lane #(
 
   // A load wins over a shift in the same cycle, which happens only at the end of a pass
   always_ff @(posedge newer_clk) begin
-    if (load_newer) begin
+    if (reset) begin
+      word_newer <= 256'd0;
+    end else if (load_newer) begin
       word_newer <= load_word;
     end else begin
       word_newer <= word_older;
@@ -128,7 +130,9 @@ module d2p_lane #(
   end
 
   always_ff @(posedge older_clk) begin
-    if (load_older) begin
+    if (reset) begin
+      word_older <= 256'd0;
+    end else if (load_older) begin
       word_older <= load_word;
     end else begin
       word_older <= word_next;
@@ -136,7 +140,11 @@ module d2p_lane #(
   end
 
   always_ff @(posedge next_clk) begin
-    word_next <= load_word;
+    if (reset) begin
+      word_next <= 256'd0;
+    end else begin
+      word_next <= load_word;
+    end
   end
 
   // Lane pipeline clock
@@ -234,8 +242,11 @@ module d2p_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (step) begin
-      for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 4; t++) begin
+      if (reset) begin
+        index_a[t] <= 3'd0;
+        negate_a[t] <= 1'b0;
+      end else if (step) begin
         index_a[t] <= index_next[t];
         negate_a[t] <= negate_next[t];
       end
@@ -252,8 +263,11 @@ module d2p_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (valid_a) begin
-      for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 4; t++) begin
+      if (reset) begin
+        entry_r[t] <= 16'd0;
+        negate_r[t] <= 1'b0;
+      end else if (valid_a) begin
         entry_r[t] <= entries[t][index_a[t]];
         negate_r[t] <= negate_a[t];
       end
@@ -272,7 +286,10 @@ module d2p_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (valid_r) begin
+    if (reset) begin
+      pair_first <= 18'd0;
+      pair_second <= 18'd0;
+    end else if (valid_r) begin
       pair_first <= term_value[0] + term_value[1];
       pair_second <= term_value[2] + term_value[3];
     end
@@ -280,7 +297,10 @@ module d2p_lane #(
 
   // Stage S2: accumulators, loaded on the first step of a pass
   always_ff @(posedge lane_clk) begin
-    if (valid_s1) begin
+    if (reset) begin
+      accumulator_first <= 24'd0;
+      accumulator_second <= 24'd0;
+    end else if (valid_s1) begin
       if (first_s1) begin
         accumulator_first <= {{6{pair_first[17]}}, pair_first};
         accumulator_second <= {{6{pair_second[17]}}, pair_second};

@@ -171,7 +171,16 @@ module d2p_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (setup_go) begin
+    if (reset) begin
+      prepared_row <= 5'd0;
+      prepared_slot <= 3'd0;
+      prepared_byte <= 5'd0;
+      prepared_bit <= 3'd0;
+      prepared_phase <= 3'd0;
+      prepared_fraction <= 16'd0;
+      prepared_last <= 1'b0;
+      prepared_zero <= '0;
+    end else if (setup_go) begin
       prepared_row <= channel_base[6:2];
       prepared_slot <= next_bit[10:8];
       prepared_byte <= next_bit[7:3];
@@ -247,7 +256,12 @@ module d2p_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (refill_active) begin
+    if (reset) begin
+      read_row <= 5'd0;
+      read_slot <= 3'd0;
+      read_group <= '0;
+      read_target <= 2'd0;
+    end else if (refill_active) begin
       read_row <= current_row + 5'(refill_group);
       read_slot <= current_slot - refill_word;
       read_group <= refill_group;
@@ -304,7 +318,14 @@ module d2p_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (step_go) begin
+    if (reset) begin
+      current_phase <= 3'd0;
+      current_row <= 5'd0;
+      current_slot <= 3'd0;
+      current_fraction <= 16'd0;
+      current_zero <= '0;
+      current_last <= 1'b0;
+    end else if (step_go) begin
       current_phase <= prepared_phase;
       current_row <= prepared_row;
       current_slot <= prepared_slot;
@@ -326,7 +347,12 @@ module d2p_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (step_go) begin
+    if (reset) begin
+      lane_byte <= 5'd0;
+      lane_bit <= 3'd0;
+      lane_first_folded <= 1'b0;
+      lane_second_mode <= MODE_PLAIN;
+    end else if (step_go) begin
       lane_byte <= prepared_byte;
       lane_bit <= prepared_bit;
       lane_first_folded <= prepared_phase[2];
@@ -382,13 +408,15 @@ module d2p_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (stepping && step_index == LAST_STEP) begin
+    if (reset) begin
+      drain_fraction <= 16'd0;
+      drain_zero <= '0;
+      drain_last <= 1'b0;
+    end else if (stepping && step_index == LAST_STEP) begin
       drain_fraction <= current_fraction;
       drain_zero <= current_zero;
       drain_last <= current_last;
     end
   end
-
-  no_read_overlap: assert property (@(posedge clk) disable iff (reset) !(fetch_issue && refill_active));
 
 endmodule

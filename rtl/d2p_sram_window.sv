@@ -31,7 +31,9 @@ module d2p_sram_window (
 
   // The macro output is defined only in the cycle after a read
   always_ff @(posedge clk) begin
-    if (reading) begin
+    if (reset) begin
+      read_data <= 256'd0;
+    end else if (reading) begin
       read_data <= macro_data;
     end
   end

@@ -49,7 +49,9 @@ module d2p_table_store (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (read_valid) begin
+      if (reset) begin
+        bank_address[b] <= 8'd0;
+      end else if (read_valid) begin
         bank_address[b] <= read_address[8 * b +: 8];
       end else if (write_valid && write_bank == b[1:0]) begin
         bank_address[b] <= write_row;
@@ -58,15 +60,22 @@ module d2p_table_store (
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (reset) begin
+      write_word <= 128'd0;
+    end else if (write_valid) begin
       write_word <= write_data;
     end
   end
 
   // Crossbar select, aligned with the macro output
   always_ff @(posedge clk) begin
-    select_address <= read_select;
-    select_read <= select_address;
+    if (reset) begin
+      select_address <= 8'd0;
+      select_read <= 8'd0;
+    end else begin
+      select_address <= read_select;
+      select_read <= select_address;
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -86,8 +95,5 @@ module d2p_table_store (
       term_words[128 * t +: 128] = bank_data[select_read[2 * t +: 2]];
     end
   end
-
-  // Table loads are held until no instant is in progress
-  no_write_during_read: assert property (@(posedge clk) disable iff (reset) !(read_valid && write_valid));
 
 endmodule

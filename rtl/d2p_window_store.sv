@@ -58,12 +58,18 @@ module d2p_window_store #(
     .gated_clk (staging_clk)
   );
 
-  // The gate opens only for a new block (or in reset), so no enable is needed here. The macro
+  // The gate opens only for a new block or in reset, so no enable is needed here. The macro
   // samples the data one cycle after write_now, so the word stays until then.
   always_ff @(posedge staging_clk) begin
-    staging_bank <= write_channel[1:0];
-    staging_address <= {write_channel[6:2], write_slot};
-    staging_data <= write_data;
+    if (reset) begin
+      staging_bank <= 2'd0;
+      staging_address <= 8'd0;
+      staging_data <= 256'd0;
+    end else begin
+      staging_bank <= write_channel[1:0];
+      staging_address <= {write_channel[6:2], write_slot};
+      staging_data <= write_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -97,7 +103,9 @@ module d2p_window_store #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (read_valid) begin
+      if (reset) begin
+        bank_address[b] <= 8'd0;
+      end else if (read_valid) begin
         bank_address[b] <= {read_row, read_slot};
       end else if (write_now && staging_bank == b[1:0]) begin
         bank_address[b] <= staging_address;
@@ -119,12 +127,21 @@ module d2p_window_store #(
   end
 
   always_ff @(posedge clk) begin
-    tag_group[0] <= read_group;
-    tag_group[1] <= tag_group[0];
-    bus_group <= tag_group[1];
-    tag_target[0] <= read_target;
-    tag_target[1] <= tag_target[0];
-    bus_target <= tag_target[1];
+    if (reset) begin
+      tag_group[0] <= '0;
+      tag_group[1] <= '0;
+      bus_group <= '0;
+      tag_target[0] <= 2'd0;
+      tag_target[1] <= 2'd0;
+      bus_target <= 2'd0;
+    end else begin
+      tag_group[0] <= read_group;
+      tag_group[1] <= tag_group[0];
+      bus_group <= tag_group[1];
+      tag_target[0] <= read_target;
+      tag_target[1] <= tag_target[0];
+      bus_target <= tag_target[1];
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank

@@ -50,6 +50,8 @@ module dsd2pcm #(
   logic [2:0]            config_stream;
   logic [47:0]           config_data;
   logic                  ingress_reject;
+  logic                  config_hold;
+  logic                  instant_busy;
 
   // media
   logic [31:0]           media_held_time;
@@ -140,7 +142,9 @@ module dsd2pcm #(
     .mask_write     (mask_write),
     .config_stream  (config_stream),
     .config_data    (config_data),
-    .reject         (ingress_reject)
+    .reject         (ingress_reject),
+    .instant_busy   (instant_busy),
+    .config_hold    (config_hold)
   );
 
   d2p_window_store #(
@@ -188,6 +192,8 @@ module dsd2pcm #(
     .config_stream   (config_stream),
     .config_data     (config_data),
     .ingress_reject  (ingress_reject),
+    .config_hold     (config_hold),
+    .instant_busy    (instant_busy),
     .table_request   (table_request),
     .table_grant     (table_grant),
     .instant_done    (instant_done),

@@ -4,7 +4,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/fourstate}
-rams=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
+rams=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 mkdir -p "$build"
 cd "$root"
 
