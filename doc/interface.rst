@@ -331,8 +331,8 @@ Collisions
      - The later one is used.
    * - Rate word changing during an instant
      - Used from the next instant on.
-   * - Configuration packet ending within 16 ``clk`` cycles before an instant starts
-     - The order is free. It applies to that instant or to the next.
+   * - Configuration packet, table load header or rejected packet ending within 16 ``clk`` cycles before an instant starts
+     - The order is free. It applies to, or is counted in the header of, that instant or the next.
    * - Egress back-pressure that outlasts an instant
      - The running instant waits at the egress, the next instant waits, and any further instant is dropped and counted.
    * - Packet cut short by ``s_axis_tlast``, or too long

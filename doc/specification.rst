@@ -49,6 +49,50 @@ Units
 
 ``LANES`` is 8. Eight lanes serve a stream's 16 channels in two passes, so an instant takes 16 passes. Six or seven lanes would need 24 passes (3,072 cycles of the 3,118 available), and nine to twelve lanes would idle in every second pass.
 
+Size
+----
+
+The plan estimated 50,000 placed cells. The first synthesis of the full RTL at 909 ps gave 84,476 cells, and with a synchronous reset on every data register 91,829 (run 02). The planned size of the block is therefore about 92,000 synthesized cells, or about 95,000 placed, and the design was neither cut nor padded to meet the earlier estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized (run 02)
+   * - Lookup lanes (8)
+     - 28,000
+     - 52,898
+   * - Time base
+     - 5,000
+     - 13,556
+   * - Window store with its SRAM wrappers
+     - 3,000
+     - 6,590
+   * - Interpolator
+     - 3,000
+     - 4,836
+   * - Partial-sum tables
+     - 2,000
+     - 4,498
+   * - Egress formatter
+     - 3,000
+     - 4,217
+   * - Ingress parser
+     - 3,000
+     - 2,958
+   * - Sequencer
+     - 1,500
+     - 1,716
+   * - Clock and reset, media capture
+     - 300
+     - about 560
+   * - Total
+     - 50,000
+     - 91,829
+
+The lanes are most of the difference. Each holds three 256-bit window words, so 768 flip-flops with their load multiplexers and resets, against the plan's estimate of a few hundred cells for the window buffer. The kit has no flip-flop with a reset or an enable, so each such flip-flop costs two or three cells.
+
 Data flow
 ---------
 
@@ -63,7 +107,7 @@ The products are formed by the position accumulator, which is one 48-bit registe
 
 The accumulator holds the instant's position while the instant's passes run. The next instant, which may already be waiting, is applied only when the running instant has finished, from its own held ``T``. A waiting instant therefore never disturbs the positions of the running one.
 
-Rates, enable masks and stamps are written by the parser into staging registers. The time base copies the staged rate and mask into the active registers at the start of each instant, and examines the staged stamp then.
+Rates, enable masks and stamps are written by the parser into staging registers, one clock-gated group per stream and kind. At the start of an instant the time base copies the staged rate and mask into the active registers and examines the eight staged stamps, one stream per cycle with one shared pair of 32-bit subtractors, and then runs the eight accumulators in parallel. The parser holds further configuration packets while the stamps are examined, so every stream is judged against the staged values of the first examination cycle. The rejected-packet count in the header is the count at that cycle plus the instant's stale stamps.
 
 Passes and throughput
 ---------------------
@@ -78,9 +122,9 @@ A pass has three parts: the window fetch, 128 steps, and the drain of the pipeli
      - Count per instant
      - Total
    * - Crossing of the toggle, examination and time-base update
-     - 14
+     - 24
      - 1
-     - 14
+     - 24
    * - First window fetch
      - 10
      - 1
@@ -90,15 +134,15 @@ A pass has three parts: the window fetch, 128 steps, and the drain of the pipeli
      - 16
      - 2,176
    * - Last drain, interpolator and egress
-     - 20
+     - 13
      - 1
-     - 20
+     - 13
    * - Total
      -
      -
-     - 2,220
+     - 2,223
 
-The requirement is 352,800 instants per second, 3,118 core cycles each, so the margin is about 900 cycles. The sustained workload of the testbench measures the figure ``instant_cycles``, from the cycle in which the instant's toggle is detected in the core to the last beat of its packet, and sign-off computes ``instants_per_second = 10^9 / (0.909 * instant_cycles)`` against its minimum of 352,800.
+The requirement is 352,800 instants per second, 3,118 core cycles each, so the margin is about 900 cycles. The bench measured 2,223 cycles. The sustained workload of the testbench measures the figure ``instant_cycles``, from the cycle in which the instant's toggle is detected in the core to the last beat of its packet, and sign-off computes ``instants_per_second = 10^9 / (0.909 * instant_cycles)`` against its minimum of 352,800.
 
 Window store
 ------------
@@ -153,7 +197,7 @@ The accumulators are 24 bits. The largest possible phase sum of the generated ta
 Interpolator and output scaling
 -------------------------------
 
-The interpolator takes the two sums ``Sa`` and ``Sb`` of each lane, in lane order, over eight cycles after each pass. It forms ``blend = Sa * 2^16 + (Sb - Sa) * a``, a 25 x 16-bit signed-by-unsigned product added to ``Sa`` shifted, in a three-stage pipeline, then adds ``2^(SHIFT - 1)``, shifts right by ``SHIFT`` and saturates to 24 bits. A disabled channel or an unanchored stream gives 0.
+The interpolator takes the two sums ``Sa`` and ``Sb`` of each lane, in lane order, over eight cycles after each pass. It forms ``blend = Sa * 2^16 + (Sb - Sa) * a``, a 25 x 16-bit signed-by-unsigned product added to ``Sa`` shifted. The product is a carry-save tree of 16 rows with a sign correction, registered as sum and carry, and the carry-propagate add follows in the next stage, because the whole multiply missed 909 ps by 16 ps at placement. The pipeline then adds ``2^(SHIFT - 1)``, shifts right by ``SHIFT`` and saturates to 24 bits. A disabled channel or an unanchored stream gives 0.
 
 The table scaling fixes ``SHIFT``. The generator normalises the prototype to a DC gain of 1 in each phase and scales it by the largest power of two, ``2^G``, for which the largest group sum fits a signed 16-bit entry. For the committed prototype ``G = 18`` (largest entry 25,651). Full-scale DSD (50% modulation) is a level of 0.5, which gives a phase sum of ``0.5 * 2^18`` and must come out as ``2^23``, so the sample is the phase sum times ``2^(24 - G)``. The blend carries 16 fraction bits, so ``SHIFT = 16 + G - 24 = 10``. An all-ones DSD input (a level of 1, 6 dB over full scale) saturates at ``2^23 - 1``.
 
@@ -171,7 +215,7 @@ After every core reset the formatter sends the abort beat before anything else.
 Ingress parser
 --------------
 
-The parser registers ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` in port registers near the west pins and decodes from the registered copy. ``s_axis_tready`` is a register. Its next value depends only on internal state (the staging register's occupancy, a table load waiting for the end of an instant, and the reset), so the 292 ps budget from pin to capture (909 - 590 - 27) holds only the input flops' setup, and ``s_axis_tready`` leaves straight from a flop. Because ready is registered, the parser keeps a two-entry skid buffer after the port registers and lowers ready when one entry is in use.
+The parser registers ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` in port registers near the west pins and decodes from the registered copy. ``s_axis_tready`` is a register. Its next value depends only on internal state (the staging register's occupancy, a table load waiting for the end of an instant, and the reset), so the 292 ps budget from pin to capture (909 - 590 - 27) holds only the input flops' setup, and ``s_axis_tready`` leaves straight from a flop. Because ready is registered, the parser keeps a two-entry skid buffer after the port registers and lowers ready when one entry is in use. While an instant is in progress or about to start, ready is high at most every other cycle and only into an empty skid buffer, so a held table load or configuration packet never has a beat in flight. The payload needs about 3% of the cycles, so half rate costs nothing.
 
 Clocks, resets and modes
 ------------------------
@@ -195,7 +239,7 @@ Media to core crossing. The media domain registers ``media_time`` and raises an 
 
 Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. A reset does not clear the SRAMs.
 
-Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, the rate and stamp registers, the write staging register and each entry of the egress FIFO.
+Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, each stream's staged rate, mask and stamp, the write staging register and each entry of the egress FIFO, 75 gates in all.
 
 Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched by location after placement. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
 
