@@ -2,19 +2,20 @@
 
 dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter for ASAP7 at 1.1 GHz. It takes DSD256 payload, time stamps and configuration from the network engine over a 64-bit AXI4-Stream, and at every 352.8 kHz output instant of the media clock it sends 24-bit PCM for all 128 channels over a second stream. A 1,024-tap polyphase FIR per channel is evaluated by table lookup from four 256x128 SRAMs, over a 2,048-bit bit history per channel held in four 256x256 SRAMs. The block is one flat level with eight lookup lanes.
 
-![placed dsd2pcm](runs/01-trial-place.png)
+![placed dsd2pcm](runs/02-trial-place.png)
 
-The picture is the placed trial netlist of run 01: the eight macros in facing pairs along the north edge, the logic band below.
+The picture is the placed netlist of run 02: the eight macros in facing pairs along the north edge (window SRAMs W0 to W3, then table SRAMs T0 to T3), the logic band below.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 909 ps | placed WNS -16.1 ps, ideal clocks | run 01, 0648924 |
-| Instants per second | at least 352,800 | 497,100 (instant_cycles 2,213) | bench workload, 0f13a5d |
-| Outline | 3:2 at 53% | 278.64 x 185.76 um core, 53.1% | run 01, 0648924 |
-| SLVT share | at most 35% | 17.6% placed | run 01, 0648924 |
-| Kit-update census | reported | 686 banned gates, no banned sequential cell | run 01, 0648924 |
+| Core clock at SS 0.63 V 100 C | 909 ps | placed WNS +49.0 ps, ideal clocks | run 02, 34a3242 |
+| Instants per second | at least 352,800 | 494,900 (instant_cycles 2,223) | bench workload, 34a3242 |
+| Outline | 3:2 at 53% | 281.88 x 187.92 um core, 52.9% | run 02, 34a3242 |
+| SLVT share | at most 35% | 20.6% placed | run 02, 34a3242 |
+| Kit-update census | reported | 1,267 banned gates (1.4%), no banned sequential cell | run 02, 34a3242 |
+| Size | about 92,000 cells (corrected from 50,000) | 91,829 synthesized, 81,060 placed | run 02, 34a3242 |
 | Sign-off | SIGNOFF PASS | not run yet | |
 
 ## State
