@@ -1,0 +1,366 @@
+# Scan chain stitching by location
+
+# The flow sources hooks inside a procedure, so what the procedures below
+# share lives in the global namespace.
+global scan_dbu scan_flops scan_sources scan_sync_owner scan_sync_stages scan_apex
+
+set block [ord::get_db_block]
+set scan_dbu [$block getDbUnitsPerMicron]
+set tie_net [$block findNet scan_tie_low]
+if {$tie_net eq "NULL"} {
+  error "scan stitch: no scan_tie_low net, so the flops were not swapped"
+}
+$tie_net setDoNotTouch 0
+
+proc location_of {object} {
+  global scan_dbu
+  set box [$object getBBox]
+  return [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $scan_dbu}] \
+    [expr {0.5 * ([$box yMin] + [$box yMax]) / $scan_dbu}]]
+}
+
+# Input port of a net, traced back through buffers and clock gates, with
+# the number of inverters on the way
+proc source_port {net} {
+  global scan_sources
+  set start [$net getName]
+  set path {}
+  set inversions 0
+  while {![dict exists $scan_sources [$net getName]]} {
+    lappend path [list [$net getName] $inversions]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      dict set scan_sources [$net getName] [list [[lindex $bterms 0] getName] 0]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan stitch: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        dict set inputs [$mterm getName] $iterm
+      }
+    }
+    if {[dict exists $inputs CLK]} {
+      set next [dict get $inputs CLK]
+    } elseif {[dict size $inputs] == 1} {
+      set next [lindex [dict values $inputs] 0]
+    } else {
+      error "scan stitch: cannot trace [$net getName] through [$inst getName] ($master)"
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [$next getNet]
+    if {$net eq "NULL"} {
+      error "scan stitch: input of [$inst getName] is not connected"
+    }
+  }
+  lassign [dict get $scan_sources [$net getName]] port upstream
+  foreach step $path {
+    lassign $step name before
+    dict set scan_sources $name [list $port [expr {$upstream + $inversions - $before}]]
+  }
+  return [dict get $scan_sources $start]
+}
+
+# Scan flops by clock domain
+set scan_sources {}
+set scan_flops {}
+set domain_flops {clk {} clk_media {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "scan stitch: $name has no clock"
+  }
+  lassign [source_port $clock_net] port inversions
+  if {![dict exists $domain_flops $port] || $inversions % 2} {
+    error "scan stitch: $name is clocked from $port through $inversions inverters"
+  }
+  set enable_net [[$inst findITerm SE] getNet]
+  if {$enable_net eq "NULL" || [source_port $enable_net] ne {scan_en 0}} {
+    error "scan stitch: SE of $name does not follow scan_en"
+  }
+  dict set scan_flops $name [list $inst {*}[location_of $inst]]
+  dict lappend domain_flops $port $name
+}
+dict for {port names} $domain_flops {
+  puts "scan stitch: [llength $names] flops on $port"
+}
+
+# Synchronizer stages
+
+# The stages of a synchronizer stay together and in order, so that each
+# stage feeds only the next one, by D and SI alike. None of them may end a
+# chain, where the scan_out port would become a second load.
+set synchronizers {}
+dict for {name flop} $scan_flops {
+  if {[regexp {^(.+)/stage\\?\[([0-9]+)\\?\]} $name -> owner stage]} {
+    dict set synchronizers $owner $stage $name
+  }
+}
+set scan_sync_stages {}
+set scan_sync_owner {}
+dict for {owner stages} $synchronizers {
+  if {![dict exists $stages 0]} {
+    error "scan stitch: synchronizer $owner has no stage 0"
+  }
+  set names {}
+  foreach stage [lsort -integer [dict keys $stages]] {
+    lappend names [dict get $stages $stage]
+    dict set scan_sync_owner [dict get $stages $stage] $owner
+  }
+  dict set scan_sync_stages $owner $names
+  puts "scan stitch: synchronizer $owner, [llength $names] stages"
+}
+
+# Units to order, each a flop or a whole synchronizer
+proc domain_units {names} {
+  global scan_flops scan_sync_owner scan_sync_stages
+  set units {}
+  foreach name $names {
+    lassign [dict get $scan_flops $name] inst x y
+    if {![dict exists $scan_sync_owner $name]} {
+      lappend units [list [list $name] $x $y]
+      continue
+    }
+    set stages [dict get $scan_sync_stages [dict get $scan_sync_owner $name]]
+    if {[lindex $stages 0] eq $name} {
+      lappend units [list $stages $x $y]
+    }
+  }
+  return $units
+}
+
+proc unit_size {units} {
+  set size 0
+  foreach unit $units {
+    incr size [llength [lindex $unit 0]]
+  }
+  return $size
+}
+
+# Each chain runs out and back within a wedge centred on the scan pins, so
+# both of its ends are next to its ports.
+set apex_x 0.0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    set apex_x [expr {$apex_x + [lindex [location_of $bterm] 0]}]
+    incr pin_count
+  }
+}
+set scan_apex [list [expr {$apex_x / $pin_count}] \
+  [expr {double([[$block getCoreArea] yMin]) / $scan_dbu}]]
+
+proc angle_of {x y} {
+  global scan_apex
+  lassign $scan_apex apex_x apex_y
+  return [expr {atan2($y - $apex_y, $x - $apex_x)}]
+}
+
+proc sort_by_angle {units} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit members x y
+    lappend keyed [list [angle_of $x $y] $unit]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+# Rings of equal width around the apex, swept one way and back by turns
+proc serpentine {units ring_width outward} {
+  global scan_apex
+  lassign $scan_apex apex_x apex_y
+  set keyed {}
+  foreach unit $units {
+    lassign $unit members x y
+    set ring [expr {int(hypot($x - $apex_x, $y - $apex_y) / $ring_width)}]
+    set angle [angle_of $x $y]
+    if {$ring % 2} {
+      set angle [expr {-$angle}]
+    }
+    if {!$outward} {
+      set ring [expr {-$ring}]
+    }
+    lappend keyed [list $ring $angle $unit]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+# Out along the first half of the wedge and back along the second
+proc wedge_chain {units ring_width} {
+  global scan_sync_owner
+  set units [sort_by_angle $units]
+  set half [expr {[unit_size $units] / 2}]
+  set first {}
+  set second {}
+  set size 0
+  foreach unit $units {
+    if {$size < $half} {
+      lappend first $unit
+    } else {
+      lappend second $unit
+    }
+    incr size [llength [lindex $unit 0]]
+  }
+  set order [concat [serpentine $first $ring_width 1] [serpentine $second $ring_width 0]]
+
+  # Nearest ordinary flop to the end goes last
+  set last [expr {[llength $order] - 1}]
+  set index $last
+  while {$index >= 0 && [dict exists $scan_sync_owner [lindex $order $index 0 0]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan stitch: a chain holds only synchronizer stages"
+  }
+  if {$index < $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
+  set names {}
+  foreach unit $order {
+    lappend names {*}[lindex $unit 0]
+  }
+  return $names
+}
+
+# Chains 0 to 14 share the clk flops in wedges of equal count
+set ring_width 1.5
+set core_chains 15
+set units [sort_by_angle [domain_units [dict get $domain_flops clk]]]
+set total [unit_size $units]
+set chains {}
+set wedge {}
+set size 0
+foreach unit $units {
+  lappend wedge $unit
+  incr size [llength [lindex $unit 0]]
+  set chain [llength $chains]
+  if {$chain < $core_chains - 1 && $size >= ($chain + 1) * $total / double($core_chains)} {
+    lappend chains [wedge_chain $wedge $ring_width]
+    set wedge {}
+  }
+}
+lappend chains [wedge_chain $wedge $ring_width]
+
+# Chain 15 takes every clk_media flop
+lappend chains [wedge_chain [domain_units [dict get $domain_flops clk_media]] $ring_width]
+
+# Wedges go from east to west, and so do their ports
+set port_order {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set in_x [lindex [location_of [$block findBTerm "scan_in\[$chain\]"]] 0]
+  set out_x [lindex [location_of [$block findBTerm "scan_out\[$chain\]"]] 0]
+  lappend port_order [list $chain [expr {$in_x + $out_x}]]
+}
+set chain_ports {}
+foreach item [lsort -real -decreasing -index 1 $port_order] {
+  lappend chain_ports [lindex $item 0]
+}
+lappend chain_ports $core_chains
+
+# Stitching
+
+proc distance {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set order_path $::env(RESULTS_DIR)/scan_chains.txt
+set order_file [open $order_path w]
+puts $order_file "# Scan chain order, written by flow/scan_stitch.tcl: chain, position from scan_in, instance"
+set stitched 0
+set total_wire 0.0
+foreach names $chains chain $chain_ports {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $net
+  }
+  set previous [location_of $in_port]
+  set wire 0.0
+  set position 0
+  foreach name $names {
+    set inst [lindex [dict get $scan_flops $name] 0]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set here [location_of $inst]
+    set wire [expr {$wire + [distance $previous $here]}]
+    set previous $here
+
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_$position"]
+      $qn connect $net
+    }
+    puts $order_file "$chain $position $name"
+    incr position
+  }
+
+  # scan_out is tied low until now
+  set out_net [$out_port getNet]
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match TIE* [[$inst getMaster] getName]]} {
+        error "scan stitch: scan_out\[$chain\] is driven by [$inst getName], not a tie cell"
+      }
+      odb::dbInst_destroy $inst
+    }
+    $out_port disconnect
+    odb::dbNet_destroy $out_net
+  }
+  $out_port connect $net
+  set wire [expr {$wire + [distance $previous [location_of $out_port]]}]
+
+  set last [lindex $names end]
+  if {[dict exists $scan_sync_owner $last]} {
+    error "scan stitch: chain $chain ends on synchronizer stage $last"
+  }
+  incr stitched [llength $names]
+  set total_wire [expr {$total_wire + $wire}]
+  puts [format "scan stitch: chain %2d on %-9s %5d flops %7.0f um" $chain \
+    [expr {$chain < $core_chains ? "clk" : "clk_media"}] [llength $names] $wire]
+}
+close $order_file
+
+# Tie cell of the temporary SI wiring
+set tie_driver [$tie_net getFirstOutput]
+set tie_loads [expr {[llength [$tie_net getITerms]] - 1}]
+if {$tie_loads != 0} {
+  error "scan stitch: $tie_loads pins left on scan_tie_low"
+}
+odb::dbInst_destroy [$tie_driver getInst]
+odb::dbNet_destroy $tie_net
+
+# Every scan flop must be in a chain
+if {$stitched != [dict size $scan_flops]} {
+  error "scan stitch: $stitched of [dict size $scan_flops] scan flops stitched"
+}
+puts [format "scan stitch: %d flops in %d chains, %.0f um of chain wire estimated" \
+  $stitched [llength $chains] $total_wire]
+puts "scan stitch: chain order in $order_path"
