@@ -117,6 +117,7 @@ module dsd2pcm_tb;
   int        stall_count = 0;
   int        ready_percent = 100;
   bit        ready_stall = 1'b0;
+  int        stall_at_beat = -1;
   longint    last_done_cycle = 0;
 
   bit        measure = 1'b0;
@@ -405,6 +406,11 @@ module dsd2pcm_tb;
       if (in_reset && m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
       if (m_axis_tvalid && m_axis_tready) begin
         egress_beat(m_axis_tdata, m_axis_tlast);
+        // ready falls in the next cycle, so exactly this many beats of the packet are taken
+        if (current != null && !current_spurious && egress_index == stall_at_beat) begin
+          ready_stall = 1'b1;
+          stall_at_beat = -1;
+        end
       end
       if (offer_held && !withdraw_allowed) begin
         if (!m_axis_tvalid) fail("m_axis_tvalid fell before its beat was taken");
@@ -642,18 +648,26 @@ module dsd2pcm_tb;
   // workload: all channels converted, payload written ahead of the instants
   int next_block [8];
 
+  // Blocks up to three ahead of the newest one read fall in slots that
+  // neither this instant nor the next one reads. They are written one block
+  // of every stream at a time, nearest first, so each is in place before an
+  // instant can reach it.
   task automatic write_ahead();
-    for (int s = 0; s < 8; s++) begin
-      int newest;
-      if (!model.anchored[s]) continue;
-      newest = ((int'(model.position[s][47:32]) + 1) >> 8) & 255;
-      // blocks up to three ahead of the newest one read fall in slots that
-      // neither this instant nor the next one reads
-      while (int'($signed(8'(next_block[s] - newest))) <= 3 && int'($signed(8'(next_block[s] - newest))) >= 0) begin
+    bit more;
+    do begin
+      more = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        int newest;
+        int ahead;
+        if (!model.anchored[s]) continue;
+        newest = ((int'(model.position[s][47:32]) + 1) >> 8) & 255;
+        ahead = int'($signed(8'(next_block[s] - newest)));
+        if (ahead < 0 || ahead > 3) continue;
         for (int i = 0; i < 16; i++) send(stim.payload_packet(16 * s + i, next_block[s], stim.random_block()));
         next_block[s] = (next_block[s] + 1) & 255;
+        more = 1'b1;
       end
-    end
+    end while (more);
   endtask
 
   task automatic restamp(int stream);
@@ -686,7 +700,9 @@ module dsd2pcm_tb;
     end
     for (int s = 0; s < 8; s++) begin
       fill_stream(s, first_n[s]);
-      next_block[s] = ((((first_n[s] + 1) >> 8) + 4) & 255);
+      // the first instant rewrites the three blocks ahead while its passes
+      // read the window store, and later instants read them
+      next_block[s] = ((((first_n[s] + 1) >> 8) + 1) & 255);
     end
     wait_ingress_idle();
     media_resume();
@@ -1023,6 +1039,32 @@ module dsd2pcm_tb;
     end
     ready_percent = 100;
     wait_egress_idle();
+
+    // A stall after a given number of beats, with a second instant waiting.
+    // The running instant's last beats fill the egress while the waiting one
+    // starts, so its header must queue behind them. At 46 beats the rest of
+    // the packet just fits the specification's FIFO, skid buffer and output
+    // register, and the counts around it cover a change of those depths.
+    media_stall();
+    for (int beats = 43; beats <= 50; beats++) begin
+      int count;
+      longint start;
+      count = arrivals;
+      media_step(next_instant_time());
+      wait_arrivals(count + 1, 5000);
+      start = cycle;
+      stall_at_beat = beats;
+      if ($test$plusargs("trace")) note($sformatf("egress stalls after %0d beats", beats));
+      wait_cycles(1000);
+      media_step(next_instant_time());
+      wait_arrivals(count + 2, 5000);
+      if (!model.busy || !model.waiting) fail("bench: the second instant did not arrive during the first");
+      while (cycle < start + 2800) @(posedge clk);
+      if (!ready_stall) fail("bench: the stall point was never reached");
+      ready_stall = 1'b0;
+      wait_egress_idle();
+    end
+    media_resume();
 
     // a stall that outlasts instants: one waits, the rest are dropped
     wait_arrivals(arrivals + 1);
