@@ -67,6 +67,7 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY        = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Repair puts long-wire buffers over the macros, up to 42 um from a free row
 # and 34 um from a channel, beyond the legalizer's default reach of 500

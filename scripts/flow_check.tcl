@@ -339,6 +339,32 @@ proc check_design {} {
   set synthesized [expr {$property eq "NULL" ? -1 : [$property getValue]}]
   judge [expr {$synthesized > 0 && $gates == $synthesized}] "clock gates" \
     "$gates placed, $synthesized after synthesis"
+
+  # Supplies
+
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr floating
+      }
+    }
+  }
+  judge [expr {$floating == 0}] "supply pins" "$floating cell or macro supply pins off a supply net"
+  foreach net_name {VDD VSS} {
+    set connected [expr {![catch {check_power_grid -net $net_name} message]}]
+    judge $connected "grid $net_name" [expr {$connected ? "in one piece down to every rail" : $message}]
+  }
+
+  # Legal placement, macros included
+
+  set legal [expr {![catch {check_placement -verbose} message]}]
+  judge $legal "legal placement" [expr {$legal ? "check_placement is clean" : $message}]
 }
 
 # A check that stops on an error fails.
