@@ -22,7 +22,7 @@ The picture is the placed netlist of run 02: the eight macros in facing pairs al
 
 Figures in this file come from the commits named in the table; the layout picture and placed figures from run 02.
 
-Closed: specification, interface and design review table; table generator; full-size RTL at ``LANES = 8``; reference model and self-checking testbench (twelve runs, bench passes); four-state simulation; mutation check (29 of 30 and 17 of 20 caught, run 03); constraints by mode; flow through placement on the planned floorplan with setup met at the slow corner (ideal clocks); flow check; scan stitching script and scan shift simulation (on a placed copy, not yet in the flow).
+Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs, bench passes); four-state simulation; mutation check (29 of 30 and 17 of 20 caught, run 03); constraints by mode; flow through placement on the planned floorplan with setup met at the slow corner (ideal clocks); flow check; scan stitching script and scan shift simulation (on a placed copy, not yet in the flow).
 
 Open: clock tree, routing, GDS and the whole sign-off run (nothing of timing, layout or decks has been signed off); coverage; the kit-update ECO; RTL freeze. Four mutant survivors are argued unobservable but not proved (run 03).
 
