@@ -38,3 +38,8 @@ Before and after:
      - -7.9
 
 Not run: clock tree, routing and sign-off. Hold is repaired after the tree.
+
+Flow check
+----------
+
+``make flow-check`` holds the placed database to the floorplan and scan targets: outline, utilization, macro row, orientation, grid and channels, keep-outs, pin sides, routing layers, scan flops and clock gates, supply connections, grid continuity and legal placement. It passes all 35 items on run 02. It was seen failing on bad copies of the database: a narrowed core with one ingress pin moved to the wrong edge gave four misses (utilization 59.5%, aspect 1.3385, row does not fit, ``s_axis_tdata[0]`` on the wrong edge), and a copy with one buffer's VDD pin cut gave ``MISS supply pins 1 cell or macro supply pins off a supply net``. Before the detailed-placement hook ran ``global_connect``, the check found 7,450 supply pins of repair buffers off their nets, and that is why the hook exists.
