@@ -44,7 +44,7 @@ early:
 
 # the test command of continuous integration
 ci: tables-check fourstate
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) flow-check
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"

@@ -34,7 +34,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
     make ci
 
-It regenerates the tables and compares them, runs the four-state simulation, runs `signoff run signoff/dsd2pcm.toml --only lock,design,bench,mutants`, takes the flow through placement with the flow check, and runs `signoff run --early` on the placed database.
+It regenerates the tables and compares them, runs the four-state simulation, runs `signoff run signoff/dsd2pcm.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the flow check, and runs `signoff run --early` on the placed database.
 
 ## Layout of the repository
 
