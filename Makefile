@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/dsd2pcm.toml
 
-.PHONY: all tables tables-check bench mutants coverage fourstate early ci clean
+.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci clean
 
 all: tables-check bench fourstate
 
@@ -41,6 +41,11 @@ PLACED_DB := build/flow/results/asap7/dsd2pcm/$(FLOW_VARIANT)/3_place.odb
 
 early:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DB)
+
+# kit-update census on the placed database
+eco-census:
+	$(PYTHON) eco/banned_cells.py --out build/eco/banned.txt
+	DB=$(PLACED_DB) BANNED=build/eco/banned.txt openroad -no_splash -exit eco/census.tcl
 
 # the test command of continuous integration
 ci: tables-check fourstate

@@ -8,11 +8,11 @@ if {$scan_en eq "NULL"} {
   error "scan swap: the scan_en port drives no net"
 }
 
-# Every SI is tied low until the chains are stitched after global placement.
+# Every SI is tied low until the chains are stitched ahead of the clock tree.
 # The tie net is marked dont_touch, once connected, so that repair leaves it.
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie [odb::dbInst_create $block $tie_master scan_tie_low]
+set tie [odb::dbInst_create $block $tie_master scan_tie_cell]
 set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm $tie_pin] connect $tie_net
 

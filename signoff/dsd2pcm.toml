@@ -1,4 +1,4 @@
-include = "signoff/dsd2pcm.limits.toml"
+include = ["signoff/dsd2pcm.limits.toml", "signoff/dsd2pcm_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -30,3 +30,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are inserted by the flow after synthesis"
+
+# Media to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_media_capture.instant_flag", "u_media_capture.alive"]
+stages = 3
+reason = "the instant toggle and the media-alive level enter clk through three-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_media_capture.held_time"]
+reason = "the held time is read in the cycle after the synchronized toggle changes, and changes again only a media cycle later"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_media_n"]
+reason = "each reset enters its own domain through a three-stage reset synchronizer"
