@@ -8,8 +8,9 @@ PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
 # Every stage
 
-export NUM_CORES           = 8
-export SKIP_REPORT_METRICS = 1
+export NUM_CORES             = 8
+export SKIP_REPORT_METRICS   = 1
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Macros
 
@@ -77,11 +78,21 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH)}
 
 # Clock tree and repair
 
+# The scan chains are stitched ahead of the tree, once their script exists.
+export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # The setup margin is kept for the kit update's higher wire capacitance.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 20
+
+# Global route
+
+# Signals on M2 to M7 as set above. The stage repairs design and timing on
+# the global routes, and the hook makes a second hold pass.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # Final report
 

@@ -151,4 +151,14 @@ if {$mode eq "flow"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
   # No hold check on the quasi-static scan enable.
   set_false_path -hold -from [get_ports scan_en]
+
+  # Chain hops from flop to flop only shift at 10 ns, so their setup gets
+  # the same bound, while their hold is checked as usual. At the functional
+  # period the longer hops block hold repair on the chains. The scan pins
+  # exist once the flops are swapped, and the tree step reads this file
+  # again. The chain inputs keep their port budgets.
+  set scan_data [get_pins -quiet */SI]
+  if {[llength $scan_data]} {
+    set_max_delay 5000 -from [all_registers] -to $scan_data
+  }
 }

@@ -6,7 +6,17 @@ if {[info exists ::env(REPORT_STAGE)]} {
   set stage $::env(REPORT_STAGE)
 }
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# Parasitics from the placement, the global routes or the final extraction
+if {[string match 6_* $stage]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {pin} {
   set name [get_full_name $pin]

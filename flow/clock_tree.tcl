@@ -1,0 +1,542 @@
+# Clock tree touch-ups: gated groups, far registers and the SRAM clocks
+
+# The flow sources hooks inside a procedure, so the procedures below read
+# the unit from the global namespace.
+global clock_tree_dbu
+set block [ord::get_db_block]
+set clock_tree_dbu [$block getDbUnitsPerMicron]
+set ::clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+
+proc microns {value} {
+  return [expr {double($value) / $::clock_tree_dbu}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+# Where a net is driven from, by a cell or a port
+proc source_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [pin_location $driver]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc arrival {iterm side} {
+  return [get_property [get_pins [$iterm getName]] arrival_${side}_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm max]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Nets of the free-running tree of a clock port, from the root down to the
+# first clock gate
+proc free_tree {port} {
+  set root [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend nets $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc add_buffer {name master location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::clock_tree_dbu)}] [expr {round($y * $::clock_tree_dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+proc connect_net {name iterms} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Gated groups
+
+# The tree builder balances the clock gates among themselves only roughly:
+# the registers behind one gate come in anywhere from 325 to 390 ps at the
+# slow corner. Each gate whose registers arrive more than 10 ps before the
+# mean of all registers gets a chain of buffers ahead of its clock pin, one
+# stage for every 20 ps or so, and the chain is then trimmed by a stage if
+# that brings the group closer to the mean.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc delay_chain {name pin stages} {
+  set feed [$pin getNet]
+  set location [pin_location $pin]
+  $pin disconnect
+  set insts {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [add_buffer ${name}_$stage $::clock_buffer $location]
+    [$buffer findITerm A] connect $feed
+    if {$stage < $stages} {
+      set feed [connect_net ${name}_net_$stage [list [$buffer findITerm Y]]]
+    } else {
+      connect_net ${name}_net_$stage [list [$buffer findITerm Y] $pin]
+    }
+    lappend insts $buffer
+  }
+  return $insts
+}
+
+proc undo_chain {pin insts} {
+  set feed [[[lindex $insts 0] findITerm A] getNet]
+  $pin disconnect
+  foreach inst $insts {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $pin connect $feed
+}
+
+set gates {}
+set all {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers]} {
+    lappend gates [list $inst $registers]
+    lappend all {*}$registers
+  }
+}
+lappend all {*}[registers_below [[$block findBTerm clk] getNet]]
+set mean [mean_arrival $all]
+
+set chains {}
+foreach gate $gates {
+  lassign $gate inst registers
+  set early [expr {$mean - [mean_arrival $registers]}]
+  if {$early > 10.0} {
+    set stages [expr {max(1, round($early / 20.0))}]
+    set name clkgate_delay_[llength $chains]
+    lappend chains [list $inst $registers $name [delay_chain $name [$inst findITerm CLK] $stages] $early]
+  }
+}
+if {[llength $chains]} {
+  estimate_parasitics -placement
+  set trimmed 0
+  set index 0
+  foreach chain $chains {
+    lassign $chain inst registers name insts early
+    set late [expr {[mean_arrival $registers] - $mean}]
+    set stage [expr {($late + $early) / [llength $insts]}]
+    if {$late > $stage / 2.0 && [llength $insts] > 1} {
+      undo_chain [$inst findITerm CLK] $insts
+      lset chains $index 3 [delay_chain $name [$inst findITerm CLK] [expr {[llength $insts] - 1}]]
+      incr trimmed
+    }
+    incr index
+  }
+  if {$trimmed} {
+    estimate_parasitics -placement
+  }
+  foreach chain $chains {
+    lassign $chain inst registers name insts early
+    puts [format "clock tree: %d stages ahead of %s, its %d registers %+.1f ps against the mean (%+.1f ps before)" \
+      [llength $insts] [$inst getName] [llength $registers] [expr {[mean_arrival $registers] - $mean}] [expr {-$early}]]
+  }
+}
+
+# Far registers on leaf nets
+
+# The tree builder can hang a few registers of a gated group on a leaf net
+# 100 um or more from its buffer (a lane's window offset registers sit by
+# the window store, the rest of the lane by the tables), and their clock
+# slew then reaches 160 ps. Each such group gets a branch of its own, a
+# buffer every 50 um from a buffered net higher up the same subtree (a
+# clock gate is too weak to drive the branch). We try the branch on each
+# of those nets and keep the one that brings the group in closest to the
+# other registers of the leaf.
+proc ancestors {net} {
+  set nets {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lappend nets $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc build_branch {name feed location loads} {
+  set start [source_location $feed]
+  set stages [expr {max(1, int(ceil([distance $start $location] / 50.0)))}]
+  set previous $feed
+  set insts {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set point {}
+    foreach from $start to $location {
+      lappend point [expr {$from + ($to - $from) * $stage / double($stages)}]
+    }
+    set buffer [add_buffer ${name}_$stage $::clock_buffer $point]
+    [$buffer findITerm A] connect $previous
+    set previous [connect_net ${name}_net_$stage [list [$buffer findITerm Y]]]
+    lappend insts $buffer
+  }
+  foreach iterm $loads {
+    $iterm connect $previous
+  }
+  return $insts
+}
+
+proc remove_branch {insts} {
+  foreach inst $insts {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+  }
+}
+
+set reach 40.0
+set groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set origin [pin_location $driver]
+
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG|HB)} [$master getName]]} continue
+    if {[distance [pin_location $iterm] $origin] > $reach} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {![llength $far] || ![llength $near]} continue
+  set target [mean_arrival $near]
+
+  # Far pins in groups, each pin within 15 um of another of its group
+  set clusters {}
+  foreach iterm $far {
+    set location [pin_location $iterm]
+    set kept {}
+    set merged [list $iterm]
+    foreach cluster $clusters {
+      set close 0
+      foreach other $cluster {
+        if {[distance [pin_location $other] $location] < 15.0} {
+          set close 1
+          break
+        }
+      }
+      if {$close} {
+        lappend merged {*}$cluster
+      } else {
+        lappend kept $cluster
+      }
+    }
+    set clusters [linsert $kept end $merged]
+  }
+
+  foreach cluster $clusters {
+    set x 0.0
+    set y 0.0
+    foreach iterm $cluster {
+      lassign [pin_location $iterm] px py
+      set x [expr {$x + $px / [llength $cluster]}]
+      set y [expr {$y + $py / [llength $cluster]}]
+    }
+    set name clkfar_[llength $groups]
+    lappend groups [dict create name $name net $net loads $cluster location [list $x $y] \
+      target $target feeds [ancestors $net] before [mean_arrival $cluster]]
+  }
+}
+
+
+foreach group $groups {
+  foreach iterm [dict get $group loads] {
+    $iterm disconnect
+  }
+}
+
+set depth 0
+foreach group $groups {
+  set depth [expr {max($depth, [llength [dict get $group feeds]])}]
+}
+set best {}
+for {set level 0} {$level < $depth} {incr level} {
+  set branches {}
+  foreach group $groups {
+    set feeds [dict get $group feeds]
+    set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+    lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads]]
+  }
+  estimate_parasitics -placement
+  set index 0
+  foreach group $groups branch $branches {
+    set miss [expr {[mean_arrival [dict get $group loads]] - [dict get $group target]}]
+    if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
+      dict set best $index [list $level $miss]
+    }
+    remove_branch $branch
+    incr index
+  }
+}
+
+set index 0
+foreach group $groups {
+  lassign [dict get $best $index] level miss
+  set feeds [dict get $group feeds]
+  set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+  build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads]
+  puts [format "clock tree: %d far pins of %s on a branch from %s, %+.1f ps against their leaf (%+.1f ps before)" \
+    [llength [dict get $group loads]] [[dict get $group net] getName] [$feed getName] $miss \
+    [expr {[dict get $group before] - [dict get $group target]}]]
+  incr index
+}
+if {[llength $groups]} {
+  estimate_parasitics -placement
+}
+
+# SRAM clocks
+
+# Each facing pair shares one buffer at the top of its channel, by the two
+# clock pins. It hangs on the free-running register tree by a branch that
+# brings the pair in just ahead of the earliest register that takes its read
+# data: a late SRAM clock eats into stage R, an early one only into the
+# address paths.
+proc read_captures {sram} {
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen {}
+  set registers {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
+if {[llength $srams] != 8} {
+  error "clock tree: expected 8 SRAMs, found [llength $srams]"
+}
+
+# Free-running nets are the candidates.
+set candidates {}
+foreach net [free_tree clk] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend candidates [list $net [pin_location $driver] [arrival $driver max] [arrival $driver min]]
+  }
+}
+set candidates [lsort -real -decreasing -index 2 $candidates]
+
+set channels {}
+set margin 5.0
+foreach {west east} $srams {
+  set slow {}
+  set fast {}
+  foreach sram [list $west $east] {
+    foreach register [read_captures $sram] {
+      set clock [$register findITerm CLK]
+      lappend slow [arrival $clock max]
+      lappend fast [arrival $clock min]
+    }
+  }
+  if {![llength $slow]} {
+    error "clock tree: no register takes the read data of [$west getName]"
+  }
+  set target [list [expr {[tcl::mathfunc::min {*}$slow] - $margin}] [expr {[tcl::mathfunc::min {*}$fast] - $margin}]]
+
+  set pins [list [$west findITerm clk] [$east findITerm clk]]
+  set x [expr {([microns [[$west getBBox] xMax]] + [microns [[$east getBBox] xMin]]) / 2}]
+  set top [expr {[lindex [pin_location [lindex $pins 0]] 1] - 1.0}]
+  set mouth [expr {[microns [[$west getBBox] yMin]] - 1.0}]
+  set name clksram_[llength $channels]
+  set top_buffer [add_buffer ${name}_top $::clock_buffer [list $x $top]]
+  connect_net ${name}_net [concat [list [$top_buffer findITerm Y]] $pins]
+  lappend channels [dict create name $name input [$top_buffer findITerm A] mouth [list $x $mouth] \
+    pins $pins target $target branch {}]
+  puts [format "clock tree: %s and %s due by %.1f ps (slow) and %.1f ps (fast), %d registers take their data" \
+    [$west getName] [$east getName] {*}$target [llength $slow]]
+}
+
+# The branch up to a pair's top buffer starts on a candidate net and has a
+# buffer every 50 um to the channel mouth. Candidates within 200 um are
+# ranked by their arrival and distance, and a search by halves finds the
+# latest one that brings the pair in time.
+proc hang {index candidate} {
+  global sram_channels
+  set channel [lindex $sram_channels $index]
+  remove_branch [dict get $channel branch]
+  set branch [build_branch [dict get $channel name] [lindex $candidate 0] [dict get $channel mouth] \
+    [list [dict get $channel input]]]
+  lset sram_channels $index [dict replace $channel branch $branch]
+}
+
+proc in_time {channel} {
+  set pin [lindex [dict get $channel pins] 0]
+  set target [dict get $channel target]
+  return [expr {[arrival $pin max] <= [lindex $target 0] && [arrival $pin min] <= [lindex $target 1]}]
+}
+
+global sram_channels
+set sram_channels $channels
+set ranks {}
+foreach channel $channels {
+  set ranked {}
+  foreach candidate $candidates {
+    set gap [distance [lindex $candidate 1] [dict get $channel mouth]]
+    if {$gap > 200.0} continue
+    lappend ranked [list [expr {[lindex $candidate 2] + 0.7 * $gap}] $candidate]
+  }
+  lappend ranks [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+set low [lrepeat [llength $channels] -1]
+set high [lmap ranked $ranks {llength $ranked}]
+while {1} {
+  set probes {}
+  set index 0
+  foreach ranked $ranks lo $low hi $high {
+    if {$hi - $lo > 1} {
+      set middle [expr {($lo + $hi) / 2}]
+      hang $index [lindex $ranked $middle]
+      lappend probes $middle
+    } else {
+      lappend probes ""
+    }
+    incr index
+  }
+  if {[llength [lsearch -all -not -exact $probes ""]] == 0} break
+  estimate_parasitics -placement
+  set next_low {}
+  set next_high {}
+  foreach channel $sram_channels probe $probes lo $low hi $high {
+    if {$probe eq ""} {
+      lappend next_low $lo
+      lappend next_high $hi
+    } elseif {[in_time $channel]} {
+      lappend next_low $probe
+      lappend next_high $hi
+    } else {
+      lappend next_low $lo
+      lappend next_high $probe
+    }
+  }
+  set low $next_low
+  set high $next_high
+}
+
+# Pairs can share nets, so the final choice is checked once more, and a
+# pair that comes in late steps back to the next earlier candidate.
+while {1} {
+  set index 0
+  foreach ranked $ranks lo $low {
+    if {$lo < 0} {
+      error "clock tree: no register tree net within 200 um is early enough for [dict get [lindex $sram_channels $index] name]"
+    }
+    hang $index [lindex $ranked $lo]
+    incr index
+  }
+  estimate_parasitics -placement
+  set late 0
+  set next_low {}
+  foreach channel $sram_channels lo $low {
+    if {[in_time $channel]} {
+      lappend next_low $lo
+    } else {
+      lappend next_low [expr {$lo - 1}]
+      incr late
+    }
+  }
+  set low $next_low
+  if {!$late} break
+}
+
+foreach channel $sram_channels {
+  foreach pin [dict get $channel pins] {
+    set feed [[[lindex [dict get $channel branch] 0] findITerm A] getNet]
+    puts [format "clock tree: %s clock from %s over %d buffers, arrival %.1f ps (slow) %.1f ps (fast)" \
+      [[$pin getInst] getName] [$feed getName] [expr {[llength [dict get $channel branch]] + 1}] \
+      [arrival $pin max] [arrival $pin min]]
+  }
+}

@@ -1,0 +1,11 @@
+# Second hold pass on the global routes
+
+# The stage's own repair makes one pass of hold repair, which leaves scan
+# hops that need a second buffer.
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement -max_displacement $::env(LEGALIZER_REACH)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
