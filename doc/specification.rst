@@ -246,13 +246,13 @@ Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched 
 Floorplan
 ---------
 
-The core is a 3:2 rectangle at 53% starting utilization, computed from the synthesized area. The trial figure in the plan was about 275 x 184 um, from 10,000 um2 of standard cells and 16,790 um2 of macros.
+The core is a 3:2 rectangle at 53% starting utilization, computed from the synthesized area. With 10,550 um2 of standard cells and 16,790 um2 of macros (run 02) it is 281.88 x 187.92 um (52,971 um2), on a die of 286.20 x 192.24 um with a 2.16 um margin. The outline is fixed at RTL freeze.
 
-All eight macros stand in one row flush with the north core edge, in facing pairs: W0 W1, W2 W3, T0 T1, T2 T3, where W are the window SRAMs and T the table SRAMs. The left macro of each pair is mirrored (MY), so both pin faces open into a shared channel, and the backs of neighbouring pairs abut. The macros take 199.9 um of the row. The four channels share the rest of the core width in proportion to the wires that each carries, with at least 15 um for a window channel (about 800 wires) and 10 um for a table channel (about 410 wires), so the row fits any core of 250 um or wider. Read pins lie on the lower 37 um of each macro face, next to the logic band. Channels get a partial placement blockage, apart from a strip at their mouth for the first register stage.
+All eight macros stand in one row flush with the north core edge, in facing pairs: W0 W1, W2 W3, T0 T1, T2 T3, where W are the window SRAMs and T the table SRAMs. The left macro of each pair is mirrored (MY), so both pin faces open into a shared channel, and the backs of neighbouring pairs abut. The macros take 199.9 um of the row. The four channels share the rest of the core width in proportion to the wires that each carries, with at least 15 um for a window channel (about 800 wires) and 10 um for a table channel (about 410 wires), so the row fits any core of 250 um or wider. Run 02 gave channels of 25.448, 25.448, 15.356 and 15.680 um. Read pins lie on the lower 37 um of each macro face, next to the logic band. Channels get a soft placement blockage, apart from a strip at their mouth for the first register stage. A partial blockage of 30% left 1,124 cells that detailed placement could not legalize (run 01).
 
 The logic band below the macros keeps the data flow west to east: ingress by the west pins, window store logic under the window pairs, sequencer and time base in the middle, lanes under the table pairs within about 100 um of both table channels, and interpolator and egress by the east pins. Media and scan pins are on the south edge, media in the west half and scan in the east half, with ``clk`` and ``rst_n`` at the centre.
 
-Power grid. M1 rails with M2 follow-pins, M5 and M6 straps, M5 also over the macros to their M4 supply pins, and an M8/M9 mesh that forms the block's supply pins. Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
+Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5 also over the macros to their M4 supply pins, M7 straps at 10.8 um, and an M8/M9 mesh at 10.8 um that forms the block's supply pins. Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
 
 Budgets at the slow corner
 --------------------------
