@@ -52,7 +52,7 @@ Units
 Size
 ----
 
-The plan estimated 50,000 placed cells. The first synthesis of the full RTL at 909 ps gave 84,476 cells, and with a synchronous reset on every data register 91,829 (run 02). The planned size of the block is therefore about 92,000 synthesized cells, or about 95,000 placed, and the design was neither cut nor padded to meet the earlier estimate.
+The architecture plan, "DSD-to-PCM converter: architecture" (section Units), estimated 50,000 placed cells. The first synthesis of the full RTL at 909 ps gave 84,476 cells, and with a synchronous reset on every data register 91,829 (run 02). The planned size of the block is therefore about 92,000 synthesized cells, or about 95,000 placed, and the design was neither cut nor padded to meet the earlier estimate.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The plan estimated 50,000 placed cells. The first synthesis of the full RTL at 9
      - 50,000
      - 91,829
 
-The lanes are most of the difference. Each holds three 256-bit window words, so 768 flip-flops with their load multiplexers and resets, against the plan's estimate of a few hundred cells for the window buffer. The kit has no flip-flop with a reset or an enable, so each such flip-flop costs two or three cells.
+The lanes are most of the difference. Each holds three 256-bit window words, so 768 flip-flops with their load multiplexers and resets, against the architecture plan's estimate of a few hundred cells for the window buffer. The kit has no flip-flop with a reset or an enable, so each such flip-flop costs two or three cells.
 
 Data flow
 ---------
