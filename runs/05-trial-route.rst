@@ -42,6 +42,6 @@ The router finished with no violation after its iterations (2,331 at 70% of the 
 
    [INFO DRT-0199]   Number of violations = 0.
 
-The setup misses after the tree and after global route are the interpolator multiply of run 01, which run 02's RTL splits over two cycles, plus the wires. Detailed routing took 36.7 GB, so at this size only one detailed route can run on the machine at a time.
+Every failing setup endpoint after the tree (8) and after global route (11) is ``u_interpolator -> u_interpolator``, the one-cycle multiply of run 01 from ``difference_1[5]`` to ``product_2[39]``, which run 02's RTL splits over two cycles. Detailed routing took 36.7 GB, so at this size only one detailed route can run on the machine at a time.
 
 Not run: timing after detailed route, fill, the final report, GDS and sign-off.
