@@ -24,7 +24,7 @@ Figures in this file come from the commits named in the table; the layout pictur
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs, bench passes); four-state simulation; mutation check (29 of 30 and 17 of 20 caught, run 03); coverage (99.5% of lines and 99.2% of branches, `signoff run --only coverage` on commit 34a3242); constraints by mode; flow through placement on the planned floorplan with setup met at the slow corner (ideal clocks); flow check; scan stitching by location and the scan shift simulation (the stitching runs in the flow ahead of the tree, and the simulation passed on a stitched copy of the run-01 placement); kit-update census on the placed database (1,252 of 81,060 instances, 1.54%, `make eco-census` on the run-02 placement); crossing entries (sign-off's crossings check passed on the placed database).
 
-Open: clock tree, routing, GDS and the whole sign-off run, so nothing of timing with propagated clocks, layout or decks has been signed off. The tree hook hangs the SRAM clock pins on the register tree after the tree is built, and on the run-02 netlist it stops with `no register tree net within 200 um is early enough for clksram_3` (the T2/T3 pair), so the flow does not yet pass the clock tree stage. RTL freeze, the outline at freeze, the pending list of a whole sign-off run, and the kit-update ECO are open. Four mutant survivors are argued unobservable but not proved (run 03).
+Open: clock tree, routing, GDS and the whole sign-off run, so nothing of timing with propagated clocks, layout or decks has been signed off. A trial of the later stages on the run-01 netlist routed with no global-route overflow and no router violation (run 05), and it is only a trial. The tree hook hangs the SRAM clock pins on the register tree after the tree is built, and on the run-02 netlist it stops with `no register tree net within 200 um is early enough for clksram_3` (the T2/T3 pair), so the flow does not yet pass the clock tree stage. RTL freeze, the outline at freeze, the pending list of a whole sign-off run, and the kit-update ECO are open. Four mutant survivors are argued unobservable but not proved (run 03).
 
 ## Tools
 
