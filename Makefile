@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/dsd2pcm.toml
 
-.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci clean
+.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci signoff clean
 
 all: tables-check bench fourstate
 
@@ -53,6 +53,23 @@ ci: tables-check fourstate
 	$(MAKE) flow-check
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"
+
+# The whole sign-off: the flow from synthesis to GDS, then the project's own
+# checks on the final database and netlist, the four-state simulation and
+# signoff itself. Every part runs, and the target fails if any of them does.
+FINAL_DIR := build/flow/results/asap7/dsd2pcm/$(FLOW_VARIANT)
+
+signoff:
+	$(MAKE) finish
+	@failed=""; \
+	$(MAKE) layout-checks || failed="$$failed layout-checks"; \
+	BUILD_DIR=$(CURDIR)/build/scan/final bash tests/scan/run.sh $(FINAL_DIR)/6_final.v \
+		$(FINAL_DIR)/scan_chains.txt || failed="$$failed scan-shift"; \
+	$(MAKE) fourstate || failed="$$failed fourstate"; \
+	$(MAKE) eco-census PLACED_DB=$(FINAL_DIR)/6_final.odb || failed="$$failed eco-census"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 clean:
 	rm -rf build/*

@@ -17,7 +17,9 @@ set cells 0
 set hits {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  # Macros, taps and the filler and decap cells of the final database are
+  # not logic, and the kit update leaves them as they are.
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells

@@ -1,4 +1,4 @@
-# Clock tree touch-ups: gated groups, far registers and the SRAM clocks
+# Clock tree touch-ups: LVT cells, gated groups, far registers and the SRAM clocks
 
 # The flow sources hooks inside a procedure, so the procedures below read
 # the unit from the global namespace.
@@ -82,6 +82,27 @@ proc connect_net {name iterms} {
     $iterm connect $net
   }
   return $net
+}
+
+# Clock cells LVT
+
+# The tree builder's long-wire repair takes its buffers from every flavour,
+# so a buffer it adds can be SLVT. Each clock buffer gets its LVT twin, which
+# has the same footprint.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF.*_ASAP7_75t_)(R|SL)$} $master -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}L]
+    if {$twin eq "NULL"} {
+      error "clock tree: no LVT twin for $master"
+    }
+    $inst swapMaster $twin
+    puts "clock tree: [$inst getName] $master swapped for ${stem}L"
+  }
 }
 
 # Gated groups
@@ -211,15 +232,21 @@ proc ancestors {net} {
   return $nets
 }
 
-proc build_branch {name feed location loads} {
+proc branch_stages {feed location} {
+  return [expr {max(1, int(ceil([distance [source_location $feed] $location] / 50.0)))}]
+}
+
+# A branch from a net to a location, a buffer every 50 um, and extra
+# buffers at the far end where the branch must come in later
+proc build_branch {name feed location loads {extra 0}} {
   set start [source_location $feed]
-  set stages [expr {max(1, int(ceil([distance $start $location] / 50.0)))}]
+  set stages [branch_stages $feed $location]
   set previous $feed
   set insts {}
-  for {set stage 1} {$stage <= $stages} {incr stage} {
+  for {set stage 1} {$stage <= $stages + $extra} {incr stage} {
     set point {}
     foreach from $start to $location {
-      lappend point [expr {$from + ($to - $from) * $stage / double($stages)}]
+      lappend point [expr {$from + ($to - $from) * min($stage, $stages) / double($stages)}]
     }
     set buffer [add_buffer ${name}_$stage $::clock_buffer $point]
     [$buffer findITerm A] connect $previous
@@ -264,8 +291,22 @@ foreach net [$block getNets] {
       lappend near $iterm
     }
   }
-  if {![llength $far] || ![llength $near]} continue
-  set target [mean_arrival $near]
+  if {![llength $far]} continue
+
+  # With no register near the leaf buffer, the group keeps the latency of
+  # the rest of its subtree.
+  if {[llength $near]} {
+    set target [mean_arrival $near]
+  } else {
+    set others {}
+    foreach iterm [registers_below [lindex [ancestors $net] end]] {
+      if {$iterm ni $far} {
+        lappend others $iterm
+      }
+    }
+    if {![llength $others]} continue
+    set target [mean_arrival $others]
+  }
 
   # Far pins in groups, each pin within 15 um of another of its group
   set clusters {}
@@ -356,7 +397,10 @@ if {[llength $groups]} {
 # clock pins. It hangs on the free-running register tree by a branch that
 # brings the pair in just ahead of the earliest register that takes its read
 # data: a late SRAM clock eats into stage R, an early one only into the
-# address paths.
+# address paths. Only the slow corner binds: the branch is mostly wire and
+# buffers, which speed up less at the fast corner than the tree does, and a
+# late SRAM clock there only takes hold margin from the SRAM's inputs, which
+# hold repair restores.
 proc read_captures {sram} {
   set nets {}
   foreach iterm [$sram getITerms] {
@@ -439,98 +483,139 @@ foreach {west east} $srams {
     [$west getName] [$east getName] {*}$target [llength $slow]]
 }
 
-# The branch up to a pair's top buffer starts on a candidate net and has a
-# buffer every 50 um to the channel mouth. Candidates within 200 um are
-# ranked by their arrival and distance, and a search by halves finds the
-# latest one that brings the pair in time.
-proc hang {index candidate} {
+# The branch up to a pair's top buffer starts on a candidate net, with a
+# buffer every 50 um to the channel mouth. A first branch of three stages
+# gives the delay of a stage and of the rest up to the clock pins at each
+# corner, and from these each candidate's arrival is predicted. The pair then
+# takes the latest candidate predicted in time with 20 ps to spare, and an
+# earlier one as long as it comes in late. Buffers are last added at the
+# mouth, one at a time, while the pair stays in time.
+proc hang {index candidate {extra 0}} {
   global sram_channels
   set channel [lindex $sram_channels $index]
   remove_branch [dict get $channel branch]
   set branch [build_branch [dict get $channel name] [lindex $candidate 0] [dict get $channel mouth] \
-    [list [dict get $channel input]]]
-  lset sram_channels $index [dict replace $channel branch $branch]
+    [list [dict get $channel input]] $extra]
+  lset sram_channels $index [dict replace $channel branch $branch source $candidate extra $extra]
 }
 
 proc in_time {channel} {
   set pin [lindex [dict get $channel pins] 0]
   set target [dict get $channel target]
-  return [expr {[arrival $pin max] <= [lindex $target 0] && [arrival $pin min] <= [lindex $target 1]}]
+  set slow [arrival $pin max]
+  set fast [arrival $pin min]
+  set ok [expr {$slow <= [lindex $target 0]}]
+  puts [format "clock tree: %s from %s with %d buffers, %.1f ps (slow) %.1f ps (fast), %s" \
+    [dict get $channel name] [[lindex [dict get $channel source] 0] getName] \
+    [llength [dict get $channel branch]] $slow $fast [expr {$ok ? "in time" : "late"}]]
+  return $ok
 }
 
 global sram_channels
 set sram_channels $channels
-set ranks {}
+set index 0
 foreach channel $channels {
+  set best ""
+  foreach candidate $candidates {
+    set gap [expr {abs([distance [lindex $candidate 1] [dict get $channel mouth]] - 125.0)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  hang $index $best
+  incr index
+}
+estimate_parasitics -placement
+
+set rankings {}
+foreach channel $sram_channels {
+  set branch [dict get $channel branch]
+  set source [dict get $channel source]
+  set pin [lindex [dict get $channel pins] 0]
+  set last [[lindex $branch end] findITerm A]
+  set model {}
+  foreach side {max min} corner {2 3} {
+    set stage [expr {([arrival $last $side] - [lindex $source $corner]) / max([llength $branch] - 1, 1)}]
+    set fixed [expr {[arrival $pin $side] - [arrival $last $side]}]
+    lappend model $stage $fixed
+  }
+  lassign $model stage_slow fixed_slow stage_fast fixed_fast
+  puts [format "clock tree: %s from %s, %.1f ps (slow) %.1f ps (fast) a stage, %.1f ps (slow) %.1f ps (fast) from the mouth" \
+    [dict get $channel name] [[lindex $source 0] getName] $stage_slow $stage_fast $fixed_slow $fixed_fast]
+  lassign [dict get $channel target] due_slow due_fast
   set ranked {}
   foreach candidate $candidates {
-    set gap [distance [lindex $candidate 1] [dict get $channel mouth]]
-    if {$gap > 200.0} continue
-    lappend ranked [list [expr {[lindex $candidate 2] + 0.7 * $gap}] $candidate]
+    set stages [expr {[branch_stages [lindex $candidate 0] [dict get $channel mouth]] - 1}]
+    set slow [expr {[lindex $candidate 2] + $stages * $stage_slow + $fixed_slow}]
+    set fast [expr {[lindex $candidate 3] + $stages * $stage_fast + $fixed_fast}]
+    lappend ranked [list $slow $fast $candidate]
   }
-  lappend ranks [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+
+  # The list starts at the latest candidate predicted in time with 20 ps
+  # to spare, or at the earliest of all when none is.
+  set first 0
+  while {$first < [llength $ranked] - 1 && [lindex $ranked $first 0] > $due_slow - 20.0} {
+    incr first
+  }
+  lappend rankings [lrange $ranked $first end]
 }
 
-set low [lrepeat [llength $channels] -1]
-set high [lmap ranked $ranks {llength $ranked}]
-while {1} {
-  set probes {}
-  set index 0
-  foreach ranked $ranks lo $low hi $high {
-    if {$hi - $lo > 1} {
-      set middle [expr {($lo + $hi) / 2}]
-      hang $index [lindex $ranked $middle]
-      lappend probes $middle
-    } else {
-      lappend probes ""
-    }
-    incr index
-  }
-  if {[llength [lsearch -all -not -exact $probes ""]] == 0} break
-  estimate_parasitics -placement
-  set next_low {}
-  set next_high {}
-  foreach channel $sram_channels probe $probes lo $low hi $high {
-    if {$probe eq ""} {
-      lappend next_low $lo
-      lappend next_high $hi
-    } elseif {[in_time $channel]} {
-      lappend next_low $probe
-      lappend next_high $hi
-    } else {
-      lappend next_low $lo
-      lappend next_high $probe
-    }
-  }
-  set low $next_low
-  set high $next_high
+# A pair that comes in late skips to the first candidate predicted earlier
+# by what it missed.
+set positions [lrepeat [llength $sram_channels] 0]
+set index 0
+foreach ranked $rankings {
+  hang $index [lindex $ranked 0 2]
+  incr index
 }
-
-# Pairs can share nets, so the final choice is checked once more, and a
-# pair that comes in late steps back to the next earlier candidate.
 while {1} {
-  set index 0
-  foreach ranked $ranks lo $low {
-    if {$lo < 0} {
-      error "clock tree: no register tree net within 200 um is early enough for [dict get [lindex $sram_channels $index] name]"
-    }
-    hang $index [lindex $ranked $lo]
-    incr index
-  }
   estimate_parasitics -placement
   set late 0
-  set next_low {}
-  foreach channel $sram_channels lo $low {
-    if {[in_time $channel]} {
-      lappend next_low $lo
-    } else {
-      lappend next_low [expr {$lo - 1}]
+  set index 0
+  foreach channel $sram_channels ranked $rankings position $positions {
+    if {![in_time $channel]} {
       incr late
+      set pin [lindex [dict get $channel pins] 0]
+      lassign [dict get $channel target] due_slow due_fast
+      lassign [lindex $ranked $position] predicted_slow predicted_fast
+      set bound_slow [expr {$predicted_slow - max([arrival $pin max] - $due_slow, 0.0) - 2.0}]
+      incr position
+      while {$position < [llength $ranked] && [lindex $ranked $position 0] > $bound_slow} {
+        incr position
+      }
+      if {$position >= [llength $ranked]} {
+        error "clock tree: no register tree net brings [dict get $channel name] in time"
+      }
+      lset positions $index $position
+      hang $index [lindex $ranked $position 2]
     }
+    incr index
   }
-  set low $next_low
   if {!$late} break
 }
+
+set growing [lrepeat [llength $sram_channels] 1]
+while {[lsearch $growing 1] >= 0} {
+  set index 0
+  foreach channel $sram_channels more $growing {
+    if {$more} {
+      hang $index [dict get $channel source] [expr {[dict get $channel extra] + 1}]
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  set index 0
+  foreach channel $sram_channels more $growing {
+    if {$more && ![in_time $channel]} {
+      hang $index [dict get $channel source] [expr {[dict get $channel extra] - 1}]
+      lset growing $index 0
+    }
+    incr index
+  }
+}
+estimate_parasitics -placement
 
 foreach channel $sram_channels {
   foreach pin [dict get $channel pins] {

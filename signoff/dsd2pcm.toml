@@ -2,10 +2,14 @@ include = ["signoff/dsd2pcm.limits.toml", "signoff/dsd2pcm_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged: base for the full pass.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/dsd2pcm/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dsd2pcm/base/6_final.odb"
-gds = "build/flow/results/asap7/dsd2pcm/base/6_final.gds"
+synth = "build/flow/results/asap7/dsd2pcm/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/dsd2pcm/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dsd2pcm/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
