@@ -84,6 +84,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# Design repair aims under the Liberty slew and capacitance limits by these
+# percentages. With none, 81 pins of the run-01 netlist's routed database
+# were over the 320 ps slew limit, by up to 17%, once extracted.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 # The setup margin is kept for the kit update's higher wire capacitance.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 20

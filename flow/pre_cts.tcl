@@ -9,7 +9,7 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && [file exists $::env(SCAN_STITCH_TCL)
 
 # The tree builder gives macros a tree of their own, which clocks them well
 # before the registers. We take the SRAMs off the clock here and hang them on
-# the register tree once it is built (sram_clocks.tcl).
+# the register tree once it is built (clock_tree.tcl).
 set ::sram_clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

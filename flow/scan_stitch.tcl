@@ -334,8 +334,21 @@ foreach names $chains chain $chain_ports {
     $out_port disconnect
     odb::dbNet_destroy $out_net
   }
-  $out_port connect $net
-  set wire [expr {$wire + [distance $previous [location_of $out_port]]}]
+  # The last flop reaches the port through a buffer of its own beside the
+  # pin, as every other output does after the flow's port buffering.
+  set port_xy [location_of $out_port]
+  set core [$block getCoreArea]
+  set buffer_x [expr {max([lindex $port_xy 0], [$core xMin] / $scan_dbu + 1.0)}]
+  set buffer_x [expr {min($buffer_x, [$core xMax] / $scan_dbu - 1.0)}]
+  set buffer_y [expr {[$core yMin] / $scan_dbu + 0.27}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  $buffer setLocation [expr {round($buffer_x * $scan_dbu)}] [expr {round($buffer_y * $scan_dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
+  set wire [expr {$wire + [distance $previous $port_xy]}]
 
   set last [lindex $names end]
   if {[dict exists $scan_sync_owner $last]} {
