@@ -246,7 +246,28 @@ Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched 
 Floorplan
 ---------
 
-The core is a 3:2 rectangle at 53% starting utilization, computed from the synthesized area. With 10,550 um2 of standard cells and 16,790 um2 of macros (run 02) it is 281.88 x 187.92 um (52,971 um2), on a die of 286.20 x 192.24 um with a 2.16 um margin. The outline is fixed at RTL freeze.
+The core is a 3:2 rectangle at 53% starting utilization, computed from the synthesized area. With 11,239 um2 of standard cells and 16,790 um2 of macros, as the outline step measures the synthesized netlist (run 06; Yosys's synthesis report gives 10,961 um2 for the same netlist, and the difference between the two counts was not traced. The 10,550 um2 of the run-02 record is not reproduced by either), it is 281.88 x 187.92 um (52,971 um2), on a die of 286.20 x 192.24 um with a 2.16 um margin. The outline was fixed at RTL freeze (see RTL freeze below) and stands in the flow settings as the core and die areas, so later netlists no longer resize it.
+
+.. list-table:: Outline at RTL freeze (run 06)
+   :header-rows: 1
+
+   * -
+     - Width
+     - Height
+     - Area
+     - Lower left
+   * - Die
+     - 286.20 um
+     - 192.24 um
+     - 55,019.1 um2
+     - (0, 0)
+   * - Core
+     - 281.88 um
+     - 187.92 um
+     - 52,970.9 um2
+     - (2.16, 2.16)
+
+The core's aspect is 281.88 / 187.92 = 1.5 (3:2), and standard cells and macros of the synthesized netlist fill 52.9% of it.
 
 All eight macros stand in one row flush with the north core edge, in facing pairs: W0 W1, W2 W3, T0 T1, T2 T3, where W are the window SRAMs and T the table SRAMs. The left macro of each pair is mirrored (MY), so both pin faces open into a shared channel, and the backs of neighbouring pairs abut. The macros take 199.9 um of the row. The four channels share the rest of the core width in proportion to the wires that each carries, with at least 15 um for a window channel (about 800 wires) and 10 um for a table channel (about 410 wires), so the row fits any core of 250 um or wider. Run 02 gave channels of 25.448, 25.448, 15.356 and 15.680 um. Read pins lie on the lower 37 um of each macro face, next to the logic band. Channels get a soft placement blockage, apart from a strip at their mouth for the first register stage. A partial blockage of 30% left 1,124 cells that detailed placement could not legalize (run 01).
 
@@ -276,6 +297,11 @@ Budgets at the slow corner
      - 2.5% per rail at TT (17.5 mV). The grid is designed for about 57 mW of macros (the stated 5 mW and 3 mW on top of the SRAM views' own power) and 40 mW of logic.
 
 Flip-flops and clock cells are LVT. SLVT comes in only through timing repair, and stays at or below 35% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 34a3242, the last commit that changed ``rtl/``. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lie in the flow and the layout (see the pending list). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 Kit-update ECO
 --------------

@@ -58,6 +58,10 @@ export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT      = 1.5
+# The outline was fixed at RTL freeze: what the two settings above gave for
+# the synthesized netlist of the frozen RTL (run 06). outline.tcl keeps it.
+export CORE_AREA           = 2.160 2.160 284.040 190.080
+export DIE_AREA            = 0 0 286.200 192.240
 
 # Signals on M2 to M7. M1 holds the cell pins and rails, and M8 and M9
 # carry only the supply mesh.
