@@ -107,7 +107,7 @@ Sign-off figures
 
 Paths that touch the SRAMs rest on their typical-only timing views, so their slacks are estimates; so are the power and IR figures, which take the SRAMs' power from Liberty and the specification's per-macro figures.
 
-The ``record`` check found no row for dsd2pcm in ``runs/signoff.csv``: no run had been recorded. A second ``signoff run --record`` on the same build (started before the first had finished, on six cores) wrote the row, and ``runs/signoff.csv`` is committed with this record; its figures are those above.
+The ``record`` check found no row for dsd2pcm in ``runs/signoff.csv``: no run had been recorded. A second ``signoff run --record`` on the same build (started before the first had finished, on six cores) wrote the row, and ``runs/signoff.csv`` is committed with this record; its figures are those above, and its verdict was the same apart from ``record`` (``SIGNOFF FAIL``: electrical and ir).
 
 Worst setup path (``func``, SS), stage A of lane 6: the byte index fans out through two placement buffers (45 and 32 loads) into the 32:1 select that forms ``index_a``::
 

@@ -32,7 +32,7 @@ Open, each a row of signoff/pending with its figure from run 06:
 - electrical, slew: 151 pins over 320 ps at SS (222 at FF), worst 406 ps, on select nets of the table store and the lanes. The flow now repairs with slew and capacitance margins (commit 0fd6441), and `make eco` repairs the routed database of run 06 with the same margins; neither has been through sign-off yet.
 - electrical, port buffers: 15 `scan_out` ports driven straight by a flop. The stitching now buffers them (commit 0fd6441), and `make eco` adds the buffers to the run-06 database; not yet through sign-off.
 - ir, VSS drop: 2.62% at table SRAM T3 by the east edge, 41 um from the nearest VSS feed. Needs a stronger grid there; not started.
-- record: run 06 found no recorded row. A second `signoff run --record` on the same build wrote runs/signoff.csv, which is committed; a new run has not yet compared against it.
+- record: run 06 found no recorded row. A second `signoff run --record` on the same build wrote runs/signoff.csv with the same figures and the same verdict otherwise (electrical and ir failing); the file is committed, and no run has compared against it yet.
 
 Also open: the kit-update ECO itself; the 14,701 hold buffers, nearly one per scan hop, which reordering the chains by clock leaf after the tree should mostly remove; the thin hold margin (+3.4 ps at FF on an ingress port register) and setup margin (+14.2 ps at SS in lane stage A) for the kit update's higher wire capacitance.
 
