@@ -168,7 +168,7 @@ The SDC sets no clock-path slew limit, so no per-pin clock slew check is run bey
 What the run asks for
 ---------------------
 
-- Slew: design repair had no margin, and the extracted routes of the high-fanout select nets in the table store and the lanes are slower than repair's estimate. The flow now repairs with 20% slew and 10% capacitance margin (commit 0fd6441), and an ECO stage on this routed database (``make eco``) repairs with the same margins.
+- Slew: design repair had no margin, and the extracted routes of the high-fanout select nets in the table store and the lanes are slower than repair's estimate. The flow now repairs with 20% slew and 10% capacitance margin (commit 0fd6441), and an ECO stage on this routed database (``make eco``) repairs with the same margins; its first attempt stopped in detailed routing (run 07).
 - Port buffers: the scan stitching joined each ``scan_out`` to the last flop of its chain after the flow had buffered the ports. The stitching now puts a buffer beside each pin (commit 0fd6441); the ECO stage adds the same buffers to this database.
 - IR drop on VSS: the worst point is table SRAM T3 by the east edge, 41 um from the nearest VSS feed column of the 50 um bump grid (the last VSS column stands at x = 234.36 um, and the next would fall outside the die). This needs a stronger grid there and a new floorplan stage; it is open.
 - Hold buffers: 14,701 of the 99,327 placed instances are hold buffers, nearly one for each scan hop, because the chains are stitched by location before the tree and most hops then need one. Reordering the chains by clock leaf after the tree would remove most of them; not tried.

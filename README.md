@@ -29,8 +29,8 @@ Figures in this file come from run 06, which ran `make signoff` on a clean check
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation; mutation check (29 of 30 and 17 of 20 caught, run 03; four survivors argued unobservable, not proved); coverage (99.5% of lines, 99.2% of branches, run 06); constraints by mode; floorplan; scan stitching by location with the scan shift simulation of the final netlist (all 16 chains pass, run 06); clock tree built to the plan, SRAM clock pins hung on the register tree ahead of their capturing registers at every corner (run 06); routing to GDS with no router violation and no global-route overflow; the whole sign-off run of both modes at the three corners (run 06); the project's own layout checks (utilization, SLVT share, clock insertion and skew, SRAM clock arrival); kit-update census on the routed database.
 
 Open, each a row of signoff/pending with its figure from run 06:
-- electrical, slew: 151 pins over 320 ps at SS (222 at FF), worst 406 ps, on select nets of the table store and the lanes. The flow now repairs with slew and capacitance margins (commit 0fd6441), and `make eco` repairs the routed database of run 06 with the same margins; neither has been through sign-off yet.
-- electrical, port buffers: 15 `scan_out` ports driven straight by a flop. The stitching now buffers them (commit 0fd6441), and `make eco` adds the buffers to the run-06 database; not yet through sign-off.
+- electrical, slew: 151 pins over 320 ps at SS (222 at FF), worst 406 ps, on select nets of the table store and the lanes. The flow now repairs with slew and capacitance margins (commit 0fd6441), not yet through a full run. `make eco` repairs the routed database of run 06 with the same margins; its first attempt (run 07) buffered 48 nets but stopped in detailed routing with DRT-1231 (a scan-enable pin without access point), so it gave no database.
+- electrical, port buffers: 15 `scan_out` ports driven straight by a flop. The stitching now buffers them (commit 0fd6441; the scan shift simulation of the run-02 placement stitched so passes), and `make eco` adds the same buffers; neither has reached sign-off (run 07 stopped).
 - ir, VSS drop: 2.62% at table SRAM T3 by the east edge, 41 um from the nearest VSS feed. Needs a stronger grid there; not started.
 - record: run 06 found no recorded row. A second `signoff run --record` on the same build wrote runs/signoff.csv with the same figures and the same verdict otherwise (electrical and ir failing); the file is committed, and no run has compared against it yet.
 
@@ -50,7 +50,7 @@ It regenerates the tables and compares them, runs the four-state simulation, run
 
     make signoff
 
-It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow), runs the project's own layout checks on the final database (core utilization, SLVT share, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation and the kit-update census, and then `signoff run signoff/dsd2pcm.toml`. Every part runs, and the target fails if any does. On eight cores it takes about three hours, most of it detailed routing (38 GB). `make eco` then takes the routed database through the ECO stage (`flow/eco_repair.tcl`) into the variant `eco`, and `signoff run signoff/dsd2pcm.toml -D variant=eco` judges it.
+It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow), runs the project's own layout checks on the final database (core utilization, SLVT share, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation and the kit-update census, and then `signoff run signoff/dsd2pcm.toml`. Every part runs, and the target fails if any does. On eight cores it takes about three hours, most of it detailed routing (38 GB). `make eco` then takes the routed database through the ECO stage (`flow/eco_repair.tcl`) into the variant `eco`, and `signoff run signoff/dsd2pcm.toml -D variant=eco` judges it. Its first attempt stopped in detailed routing (run 07), so the stage does not yet work.
 
 ## Layout of the repository
 
