@@ -34,6 +34,8 @@ Open, each a row of signoff/pending with its figure from run 06:
 - ir, VSS drop: 2.62% at table SRAM T3 by the east edge, 41 um from the nearest VSS feed. Needs a stronger grid there; not started.
 - record: run 06 found no recorded row. A second `signoff run --record` on the same build wrote runs/signoff.csv with the same figures and the same verdict otherwise (electrical and ir failing); the file is committed, and no run has compared against it yet.
 
+A run of the current flow through global route (run 08) had no overflow and +37.9 ps of setup at the slow corner with no failing endpoint at either corner; its detailed route and sign-off have not been run.
+
 Also open: the kit-update ECO itself; the 14,701 hold buffers, nearly one per scan hop, which reordering the chains by clock leaf after the tree should mostly remove; the thin hold margin (+3.4 ps at FF on an ingress port register) and setup margin (+14.2 ps at SS in lane stage A) for the kit update's higher wire capacitance.
 
 ## Tools
