@@ -24,11 +24,11 @@ The picture is the routed block of run 06: the eight macros in facing pairs alon
 
 RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Figures in this file come from run 06, which ran `make signoff` on a clean checkout of commit c11f214 (runs/06-full-pass.rst); the earlier runs are in runs/.
+Figures in this file come from run 06 unless another run is named. Run 06 ran `make signoff` on a clean checkout of commit c11f214 (runs/06-full-pass.rst); the earlier runs are in runs/.
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation; mutation check (29 of 30 and 17 of 20 caught, run 03; four survivors argued unobservable, not proved); coverage (99.5% of lines, 99.2% of branches, run 06); constraints by mode; floorplan; scan stitching by location with the scan shift simulation of the final netlist (all 16 chains pass, run 06); clock tree built to the plan, SRAM clock pins hung on the register tree ahead of their capturing registers at every corner (run 06); routing to GDS with no router violation and no global-route overflow; the whole sign-off run of both modes at the three corners (run 06); the project's own layout checks (utilization, SLVT share, clock insertion and skew, SRAM clock arrival); kit-update census on the routed database.
 
-Open, each a row of signoff/pending with its figure from run 06:
+Open: the three rows of signoff/pending, with their figures from run 06, and the record check:
 - electrical, slew: 151 pins over 320 ps at SS (222 at FF), worst 406 ps, on select nets of the table store and the lanes. The flow now repairs with slew and capacitance margins (commit 0fd6441), not yet through a full run. `make eco` repairs the routed database of run 06 with the same margins; its first attempt (run 07) buffered 48 nets but stopped in detailed routing with DRT-1231 (a scan-enable pin without access point), so it gave no database.
 - electrical, port buffers: 15 `scan_out` ports driven straight by a flop. The stitching now buffers them (commit 0fd6441; the scan shift simulation of the run-02 placement stitched so passes), and `make eco` adds the same buffers; neither has reached sign-off (run 07 stopped).
 - ir, VSS drop: 2.62% at table SRAM T3 by the east edge, 41 um from the nearest VSS feed. Needs a stronger grid there; not started.
@@ -36,7 +36,7 @@ Open, each a row of signoff/pending with its figure from run 06:
 
 A run of the current flow through global route (run 08) had no overflow and +37.9 ps of setup at the slow corner with no failing endpoint at either corner; its detailed route and sign-off have not been run.
 
-Also open: the kit-update ECO itself; the 14,701 hold buffers, nearly one per scan hop, which reordering the chains by clock leaf after the tree should mostly remove; the thin hold margin (+3.4 ps at FF on an ingress port register) and setup margin (+14.2 ps at SS in lane stage A) for the kit update's higher wire capacitance.
+Also open: the kit-update ECO itself; the 14,701 hold buffers, nearly one per scan hop, which reordering the chains by clock leaf after the tree might remove (not tried); the thin hold margin (+3.4 ps at FF on an ingress port register) and setup margin (+14.2 ps at SS in lane stage A) for the kit update's higher wire capacitance.
 
 ## Tools
 
