@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; the ceiling is twice that.
+# Planned size: about 50,000 placed cells in the statement of work, corrected at
+# the first synthesis of the full RTL to about 92,000 synthesized cells (78,000
+# without buffers and ties). The setting stays at 100,000.
 cells = 100000
 
 [limits]
@@ -81,3 +83,15 @@ output_pct = [0.0, 50.0]
 figure = "instants_per_second"
 value = "1000000000.0 / (period_ns * bench_instant_cycles)"
 min = 352800
+
+# Outline fixed at RTL freeze: core 281.88 x 187.92 um (3:2) at 53% starting
+# utilization, die 286.20 x 192.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 55019.1
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51
