@@ -52,6 +52,7 @@ module d2p_lane #(
 
   // pass state
   logic [4:0]   byte_index;
+  logic [4:0]   byte_select [8];
   logic [2:0]   bit_offset;
   logic         first_folded;
   logic [1:0]   second_mode;
@@ -162,6 +163,9 @@ module d2p_lane #(
   always_ff @(posedge lane_clk) begin
     if (reset) begin
       byte_index <= 5'd0;
+      for (int c = 0; c < 8; c++) begin
+        byte_select[c] <= 5'd0;
+      end
       bit_offset <= 3'd0;
       first_folded <= 1'b0;
       second_mode <= MODE_PLAIN;
@@ -175,12 +179,18 @@ module d2p_lane #(
     end else begin
       if (pass_start) begin
         byte_index <= pass_byte;
+        for (int c = 0; c < 8; c++) begin
+          byte_select[c] <= pass_byte;
+        end
         bit_offset <= pass_bit;
         first_folded <= pass_first_folded;
         second_mode <= pass_second_mode;
         starting <= 1'b1;
       end else if (step) begin
         byte_index <= byte_index - 5'd1;
+        for (int c = 0; c < 8; c++) begin
+          byte_select[c] <= byte_select[c] - 5'd1;
+        end
         starting <= 1'b0;
       end
       valid_a <= step;
@@ -201,7 +211,15 @@ module d2p_lane #(
     end
   end
 
-  assign chunk = chunks[byte_index];
+  // The chunk select puts 256 mux inputs on the byte index, which took two
+  // buffer levels and set the worst setup path. Eight copies of the index
+  // select two chunk bits each. Each copy counts from its own value, so that
+  // synthesis does not merge them.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      chunk[2 * c +: 2] = chunks[byte_select[c]][2 * c +: 2];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
