@@ -82,7 +82,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH)}
 
 # Clock tree and repair
 
-# The scan chains are stitched ahead of the tree, once their script exists.
+# The scan chains are stitched after the tree, in the order of its leaves.
 export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
@@ -94,8 +94,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 # The setup margin is kept for the kit update's higher wire capacitance.
-export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 20
+# Hold: every path gets the first margin, and the functional paths, all but
+# the scan hops into SI pins, the second (hold_repair.tcl says why).
+export HOLD_SLACK_MARGIN      = 5
+export FUNCTIONAL_HOLD_MARGIN = 15
 
 # Global route
 

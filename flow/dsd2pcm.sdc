@@ -142,9 +142,14 @@ set_max_delay $media_period -ignore_clock_latency -from [get_ports rst_media_n]
 # No hold check on the asynchronous media reset.
 set_false_path -hold -from [get_ports rst_media_n]
 
-# Scan enable in the flow
+# Repair limits and scan enable in the flow
 
 if {$mode eq "flow"} {
+  # Repair splits every net of more than 32 loads. The worst slews of run 06,
+  # 406 ps against 320, were on nets of 102 and 86 loads over about 40 um,
+  # which one large driver could span when placed but not once routed.
+  set_max_fanout 32 [current_design]
+
   # scan_en changes only between shift and capture, and sign-off holds it by
   # case analysis in both modes, so the flow bounds it to half a shift cycle
   # instead of a core cycle. One bound covers both clock domains.

@@ -1,8 +1,12 @@
-# Second hold pass on the global routes
+# Hold passes on the global routes
 
-# The stage's own repair makes one pass of hold repair, which leaves scan
-# hops that need a second buffer.
+# The stage's own repair makes one pass of hold repair at the scan hops'
+# margin; the functional paths get theirs here, then hops that need a second
+# buffer get it.
+source [file join [file dirname [info script]] hold_repair.tcl]
+
 global_route -start_incremental
+repair_functional_hold
 repair_timing_helper -hold
 detailed_placement -max_displacement $::env(LEGALIZER_REACH)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt

@@ -1,11 +1,4 @@
-# Scan chains and SRAM clock pins ahead of the tree
-
-# Scan stitching, once its script is in place
-if {[info exists ::env(SCAN_STITCH_TCL)] && [file exists $::env(SCAN_STITCH_TCL)]} {
-  source $::env(SCAN_STITCH_TCL)
-}
-
-# SRAM clock pins
+# SRAM clock pins ahead of the tree
 
 # The tree builder gives macros a tree of their own, which clocks them well
 # before the registers. We take the SRAMs off the clock here and hang them on

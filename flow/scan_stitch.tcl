@@ -181,28 +181,52 @@ proc sort_by_angle {units} {
   return $sorted
 }
 
-# Rings of equal width around the apex, swept one way and back by turns
-proc serpentine {units ring_width outward} {
+# Ring and signed angle of a point in a sweep around the apex
+proc sweep_key {x y ring_width outward} {
   global scan_apex
   lassign $scan_apex apex_x apex_y
+  set ring [expr {int(hypot($x - $apex_x, $y - $apex_y) / $ring_width)}]
+  set angle [angle_of $x $y]
+  if {$ring % 2} {
+    set angle [expr {-$angle}]
+  }
+  if {!$outward} {
+    set ring [expr {-$ring}]
+  }
+  return [list $ring $angle]
+}
+
+# Rings of equal width around the apex, swept one way and back by turns.
+# The flops of one clock leaf stay together, so that the hops between them
+# see no skew and need no hold buffer.
+proc serpentine {units ring_width outward} {
+  global scan_flops
+  set leaves {}
   set keyed {}
   foreach unit $units {
     lassign $unit members x y
-    set ring [expr {int(hypot($x - $apex_x, $y - $apex_y) / $ring_width)}]
-    set angle [angle_of $x $y]
-    if {$ring % 2} {
-      set angle [expr {-$angle}]
+    set inst [lindex [dict get $scan_flops [lindex $members 0]] 0]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lassign {0 0.0 0.0} count sum_x sum_y
+    if {[dict exists $leaves $leaf]} {
+      lassign [dict get $leaves $leaf] count sum_x sum_y
     }
-    if {!$outward} {
-      set ring [expr {-$ring}]
-    }
-    lappend keyed [list $ring $angle $unit]
+    dict set leaves $leaf [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    lappend keyed [list $leaf $unit]
   }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+
+  set rows {}
+  foreach item $keyed {
+    lassign $item leaf unit
+    lassign [dict get $leaves $leaf] count sum_x sum_y
+    set centre [sweep_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $ring_width $outward]
+    set own [sweep_key [lindex $unit 1] [lindex $unit 2] $ring_width $outward]
+    lappend rows [list {*}$centre $leaf {*}$own $unit]
   }
-  return $order
+  foreach {index type} {4 -real 3 -integer 2 -ascii 1 -real 0 -integer} {
+    set rows [lsort $type -index $index $rows]
+  }
+  return [lmap row $rows {lindex $row 5}]
 }
 
 # Out along the first half of the wedge and back along the second
