@@ -3,8 +3,9 @@
 # Reads the routed database of another flow variant (ECO_SOURCE, results
 # folder) and writes this variant's 5_route.odb and 5_route.sdc, from which
 # the flow's own finishing steps make the final database and GDS. Cells that
-# the ECO neither adds nor resizes stay where they are, and only the nets
-# whose pins changed or moved are routed again.
+# the ECO neither adds nor resizes stay where they are. Only the nets whose
+# pins changed or moved are routed again globally, and every signal net is
+# routed again in detail from its global route.
 #
 # Environment: the flow's, plus ECO_SOURCE (results folder of the routed
 # variant) and ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent).
@@ -121,6 +122,16 @@ foreach {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# 5. The other signal nets lose their wires too and keep their guides.
+# A kept wire can end on its own pin's metal away from the pin's access
+# points. A router pass whose window holds that end but not an access point
+# then stops with DRT-1231 (no access point), even on a net the ECO left alone.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
