@@ -56,20 +56,32 @@ ci: tables-check fourstate
 
 # The whole sign-off: the flow from synthesis to GDS, then the project's own
 # checks on the final database and netlist, the four-state simulation and
-# signoff itself. Every part runs, and the target fails if any of them does.
-FINAL_DIR := build/flow/results/asap7/dsd2pcm/$(FLOW_VARIANT)
+# signoff itself. When sign-off's timing and electrical checks find misses
+# on the flow's database, the ECO stage repairs them on that database, and
+# everything after runs on the ECO's result. Every part runs, and the target
+# fails if any of them does.
+CLOSURE_DIR := build/signoff/closure
+ALL_PASSED  := $(PYTHON) -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; sys.exit(any(c['status'] != 'pass' for c in checks.values()))"
 
 signoff:
 	$(MAKE) finish
-	@failed=""; \
-	$(MAKE) layout-checks || failed="$$failed layout-checks"; \
-	BUILD_DIR=$(CURDIR)/build/scan/final bash tests/scan/run.sh $(FINAL_DIR)/6_final.v \
-		$(FINAL_DIR)/scan_chains.txt || failed="$$failed scan-shift"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --only slack,electrical --out $(CLOSURE_DIR)
+	@variant=$(FLOW_VARIANT); \
+	if ! $(ALL_PASSED) $(CLOSURE_DIR)/report.json; then \
+		echo "signoff: misses on $(FLOW_VARIANT), running the ECO stage"; \
+		$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=eco || exit 1; \
+		variant=eco; \
+	fi; \
+	final=build/flow/results/asap7/dsd2pcm/$$variant; \
+	failed=""; \
+	$(MAKE) layout-checks FLOW_VARIANT=$$variant || failed="$$failed layout-checks"; \
+	BUILD_DIR=$(CURDIR)/build/scan/final bash tests/scan/run.sh $$final/6_final.v \
+		$$final/scan_chains.txt || failed="$$failed scan-shift"; \
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
-	$(MAKE) eco-census PLACED_DB=$(FINAL_DIR)/6_final.odb || failed="$$failed eco-census"; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed"
+	$(MAKE) eco-census PLACED_DB=$$final/6_final.odb || failed="$$failed eco-census"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed on $$variant:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed on $$variant"
 
 clean:
 	rm -rf build/*
