@@ -71,7 +71,11 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PLACE_DENSITY        = 0.60
+# At 0.60 the cells left the south-west and south-east corners of the core
+# empty and packed the lanes under the table pairs (run 06). At 0.50 they
+# spread over the core, with less global-route usage (17.64% against 17.91%)
+# and 5 ps more setup slack at global route (run 09 trials).
+export PLACE_DENSITY        = 0.50
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Repair puts long-wire buffers over the macros, up to 42 um from a free row
@@ -93,8 +97,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # were over the 320 ps slew limit, by up to 17%, once extracted.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
-# The setup margin is kept for the kit update's higher wire capacitance.
-export SETUP_SLACK_MARGIN     = 20
+# Repair aims 45 ps above zero setup slack. Extraction of the routed
+# database took 11 ps off the global-route estimate in run 06, and the kit
+# update's 10% higher wire capacitance takes another 27 ps off the worst
+# path (forecast on run 06's database); the target is 20 ps after routing.
+export SETUP_SLACK_MARGIN     = 45
 # Hold: every path gets the first margin, and the functional paths, all but
 # the scan hops into SI pins, the second (hold_repair.tcl says why).
 export HOLD_SLACK_MARGIN      = 5
