@@ -219,8 +219,10 @@ if {[llength $chains]} {
 # slew then reaches 160 ps. Each such group gets a branch of its own, a
 # buffer every 50 um from a buffered net higher up the same subtree (a
 # clock gate is too weak to drive the branch). We try the branch on each
-# of those nets and keep the one that brings the group in closest to the
-# other registers of the leaf.
+# of those nets, with none, one or two extra buffers at its far end, and
+# keep the one that brings the group in closest to the other registers of
+# the leaf. The nets alone are a stage of the tree apart, which left some
+# groups more than 30 ps off.
 proc ancestors {net} {
   set nets {}
   while {$net ne "NULL"} {
@@ -358,30 +360,32 @@ foreach group $groups {
 }
 set best {}
 for {set level 0} {$level < $depth} {incr level} {
-  set branches {}
-  foreach group $groups {
-    set feeds [dict get $group feeds]
-    set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-    lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads]]
-  }
-  estimate_parasitics -placement
-  set index 0
-  foreach group $groups branch $branches {
-    set miss [expr {[mean_arrival [dict get $group loads]] - [dict get $group target]}]
-    if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
-      dict set best $index [list $level $miss]
+  foreach extra {0 1 2} {
+    set branches {}
+    foreach group $groups {
+      set feeds [dict get $group feeds]
+      set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+      lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra]
     }
-    remove_branch $branch
-    incr index
+    estimate_parasitics -placement
+    set index 0
+    foreach group $groups branch $branches {
+      set miss [expr {[mean_arrival [dict get $group loads]] - [dict get $group target]}]
+      if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
+        dict set best $index [list $level $miss $extra]
+      }
+      remove_branch $branch
+      incr index
+    }
   }
 }
 
 set index 0
 foreach group $groups {
-  lassign [dict get $best $index] level miss
+  lassign [dict get $best $index] level miss extra
   set feeds [dict get $group feeds]
   set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-  build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads]
+  build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra
   puts [format "clock tree: %d far pins of %s on a branch from %s, %+.1f ps against their leaf (%+.1f ps before)" \
     [llength [dict get $group loads]] [[dict get $group net] getName] [$feed getName] $miss \
     [expr {[dict get $group before] - [dict get $group target]}]]
@@ -397,10 +401,11 @@ if {[llength $groups]} {
 # clock pins. It hangs on the free-running register tree by a branch that
 # brings the pair in just ahead of the earliest register that takes its read
 # data: a late SRAM clock eats into stage R, an early one only into the
-# address paths. Only the slow corner binds: the branch is mostly wire and
-# buffers, which speed up less at the fast corner than the tree does, and a
-# late SRAM clock there only takes hold margin from the SRAM's inputs, which
-# hold repair restores.
+# address paths. The candidates are ranked at the slow corner, but a pair is
+# in time only when it is ahead at both corners: the branch is mostly wire,
+# which speeds up less at the fast corner than the tree does, so a pair in
+# time at the slow corner can still be a few picoseconds late at the fast
+# one.
 proc read_captures {sram} {
   set nets {}
   foreach iterm [$sram getITerms] {
@@ -504,7 +509,7 @@ proc in_time {channel} {
   set target [dict get $channel target]
   set slow [arrival $pin max]
   set fast [arrival $pin min]
-  set ok [expr {$slow <= [lindex $target 0]}]
+  set ok [expr {$slow <= [lindex $target 0] && $fast <= [lindex $target 1]}]
   puts [format "clock tree: %s from %s with %d buffers, %.1f ps (slow) %.1f ps (fast), %s" \
     [dict get $channel name] [[lindex [dict get $channel source] 0] getName] \
     [llength [dict get $channel branch]] $slow $fast [expr {$ok ? "in time" : "late"}]]

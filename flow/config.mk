@@ -89,7 +89,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH)}
 # The scan chains are stitched after the tree, in the order of its leaves.
 export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# BUFx16f rather than BUFx12: its stage is about 10 ps faster at the slow
+# corner, and its higher load limit gives fewer and larger leaf clusters,
+# so the tree has about a quarter fewer buffers and less skew.
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Design repair aims under the Liberty slew and capacitance limits by these
