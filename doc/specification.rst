@@ -303,6 +303,8 @@ RTL freeze
 
 The RTL is frozen at commit 34a3242, the last commit that changed ``rtl/``. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lie in the flow and the layout (see the pending list). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
+One change followed, in commit 46567a2. Timed with the kit update's 10% higher wire capacitance, run 06's database failed setup at SS by 12.7 ps on lane 6's stage A, where the byte index reaches the 32:1 chunk select's 256 mux inputs through two buffer levels (run 09). Each lane now keeps eight copies of the byte index, each counting on its own and selecting two bits of the chunk, so that synthesis keeps them apart. The function is unchanged, and the RTL bench, the four-state simulation, coverage and the mutation check pass on the changed RTL. Synthesis grows from 91,821 to 93,977 cells. The outline stays as fixed at freeze.
+
 Kit-update ECO
 --------------
 
