@@ -65,7 +65,7 @@ ALL_PASSED  := $(PYTHON) -c "import json, sys; checks = json.load(open(sys.argv[
 
 signoff:
 	$(MAKE) finish
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --only slack,electrical --out $(CLOSURE_DIR)
+	-$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --only slack,electrical --out $(CLOSURE_DIR)
 	@variant=$(FLOW_VARIANT); \
 	if ! $(ALL_PASSED) $(CLOSURE_DIR)/report.json; then \
 		echo "signoff: misses on $(FLOW_VARIANT), running the ECO stage"; \

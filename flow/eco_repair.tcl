@@ -1,4 +1,4 @@
-# ECO on the routed database: port buffers on scan_out and slew repair
+# ECO on the routed database: port buffers, slew and hold repair
 #
 # Reads the routed database of another flow variant (ECO_SOURCE, results
 # folder) and writes this variant's 5_route.odb and 5_route.sdc, from which
@@ -8,7 +8,8 @@
 # routed again in detail from its global route.
 #
 # Environment: the flow's, plus ECO_SOURCE (results folder of the routed
-# variant) and ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent).
+# variant), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent) and ECO_HOLD_MARGIN
+# (ps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -46,39 +47,51 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# 1. scan_out ports: the stitching joined the last flop of each chain
-# straight to its pin. A buffer beside the pin now drives it.
+# 1. Ports: a signal port whose net meets anything but one buffer gets a
+# buffer of its own beside its pin.
 set added 0
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
   set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco: [$bterm getName] has no driver"
-  }
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
-    continue
-  }
-  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   set box [$bterm getBBox]
-  set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  $buffer setLocation $x [expr {[$core yMin] + round(0.27 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + round(0.27 * $dbu)), [$core yMax] - 2 * $dbu)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "port_buffer_$name"]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "port_net_$name"]
   $bterm disconnect
-  [$buffer findITerm A] connect $net
-  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-  [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  puts "eco: buffer beside [$bterm getName]"
   incr added
 }
-puts "eco: $added scan_out buffers added"
+puts "eco: $added port buffers added"
 
 # 2. Slew and capacitance, with the margins that the flow now uses
 puts "eco: before repair"
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# Hold, at the scan hops' margin of the flow
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # 3. Legalize only what is new or resized; everything else is locked.
 set locked {}
