@@ -304,6 +304,23 @@ lappend chain_ports $core_chains
 
 # Stitching
 
+# A buffer from net `from` to net `to`, placed in the first row above the
+# port's pin (the scan ports sit on the south edge)
+proc port_buffer {port name from to} {
+  global scan_dbu
+  set block [ord::get_db_block]
+  set port_xy [location_of $port]
+  set core [$block getCoreArea]
+  set buffer_x [expr {max([lindex $port_xy 0], [$core xMin] / $scan_dbu + 1.0)}]
+  set buffer_x [expr {min($buffer_x, [$core xMax] / $scan_dbu - 1.0)}]
+  set buffer_y [expr {[$core yMin] / $scan_dbu + 0.27}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {round($buffer_x * $scan_dbu)}] [expr {round($buffer_y * $scan_dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+}
+
 proc distance {from to} {
   lassign $from x1 y1
   lassign $to x2 y2
@@ -318,11 +335,18 @@ set total_wire 0.0
 foreach names $chains chain $chain_ports {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set net [$in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_port connect $net
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $in_net
   }
+  if {[llength [$in_net getITerms]]} {
+    error "scan stitch: scan_in\[$chain\] already drives [llength [$in_net getITerms]] pins"
+  }
+  # The first flop takes scan_in through a buffer of its own beside the pin,
+  # as every other input does after the flow's port buffering.
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  port_buffer $in_port "scan_in_buffer_$chain" $in_net $net
   set previous [location_of $in_port]
   set wire 0.0
   set position 0
@@ -361,17 +385,9 @@ foreach names $chains chain $chain_ports {
   # The last flop reaches the port through a buffer of its own beside the
   # pin, as every other output does after the flow's port buffering.
   set port_xy [location_of $out_port]
-  set core [$block getCoreArea]
-  set buffer_x [expr {max([lindex $port_xy 0], [$core xMin] / $scan_dbu + 1.0)}]
-  set buffer_x [expr {min($buffer_x, [$core xMax] / $scan_dbu - 1.0)}]
-  set buffer_y [expr {[$core yMin] / $scan_dbu + 0.27}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  $buffer setLocation [expr {round($buffer_x * $scan_dbu)}] [expr {round($buffer_y * $scan_dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
   set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-  [$buffer findITerm Y] connect $port_net
   $out_port connect $port_net
+  port_buffer $out_port "scan_out_buffer_$chain" $net $port_net
   set wire [expr {$wire + [distance $previous $port_xy]}]
 
   set last [lindex $names end]
