@@ -105,8 +105,8 @@ export CAP_MARGIN             = 10
 # update's 10% higher wire capacitance takes another 27 ps off the worst
 # path (forecast on run 06's database); the target is 20 ps after routing.
 export SETUP_SLACK_MARGIN     = 45
-# Hold: every path gets the first margin, and the functional paths, all but
-# the scan hops into SI pins, the second (hold_repair.tcl says why).
+# Hold: every path gets the first margin, and every path but the scan hops
+# between two flops on one clock leaf the second (hold_repair.tcl says why).
 export HOLD_SLACK_MARGIN      = 5
 export FUNCTIONAL_HOLD_MARGIN = 15
 
