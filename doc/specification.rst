@@ -273,7 +273,7 @@ All eight macros stand in one row flush with the north core edge, in facing pair
 
 The logic band below the macros keeps the data flow west to east: ingress by the west pins, window store logic under the window pairs, sequencer and time base in the middle, lanes under the table pairs within about 100 um of both table channels, and interpolator and egress by the east pins. Media and scan pins are on the south edge, media in the west half and scan in the east half, with ``clk`` and ``rst_n`` at the centre.
 
-Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5 also over the macros to their M4 supply pins, M7 straps at 10.8 um, and an M8/M9 mesh at 10.8 um that forms the block's supply pins. Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
+Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5 also over the macros to their M4 supply pins, M7 straps at 10.8 um, and an M8/M9 mesh at 5.4 um that forms the block's supply pins (10.8 um until run 06, whose VSS drop at table SRAM T3 by the east edge missed the 2.5% limit; run 10 read 1.46%). Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
 
 Budgets at the slow corner
 --------------------------
@@ -301,7 +301,7 @@ Flip-flops and clock cells are LVT. SLVT comes in only through timing repair, an
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34a3242, the last commit that changed ``rtl/``. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lie in the flow and the layout (see the pending list). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL is frozen at commit 34a3242, the last commit that changed ``rtl/``. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lay in the flow and the layout, and were closed there (run 10). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 One change followed, in commit 46567a2. Timed with the kit update's 10% higher wire capacitance, run 06's database failed setup at SS by 12.7 ps on lane 6's stage A, where the byte index reaches the 32:1 chunk select's 256 mux inputs through two buffer levels (run 09). Each lane now keeps eight copies of the byte index, each counting on its own and selecting two bits of the chunk, so that synthesis keeps them apart. The function is unchanged, and the RTL bench, the four-state simulation, coverage and the mutation check pass on the changed RTL. Synthesis grows from 91,821 to 93,977 cells. The outline stays as fixed at freeze.
 
