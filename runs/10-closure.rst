@@ -248,9 +248,9 @@ Record
    SIGNOFF PASS dsd2pcm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: bench_instant_cycles=2223 synth_cells=93977 die_area_um2=55019 core_area_um2=52971 cell_area_um2=12656 wire_length_um=6.3977e+05 power_mw=80.148 period_ns=0.909 setup_slack_ns=0.045548 hold_slack_ns=0.006904 timed_endpoints=58764 exceptions=8 excepted_endpoints=144 max_delays_ns=55.198 instants_per_second=4.9488e+05 core_aspect=1.5
 
-The figures are those of the ``make signoff`` run above; runs/signoff.csv now holds them.
+The figures are those of the ``make signoff`` run above; runs/signoff.csv now holds them. Run 11 repeated ``make signoff`` from a new clone against them.
 
 Not run
 -------
 
-A second ``make signoff`` from a new clone at the final commit, to see the recorded figures repeat; the ECO stage through detailed routing; a hold count by sign-off mode from sign-off's own timer (the table above classes the buffers by the pin they feed).
+The ECO stage through detailed routing; a hold count by sign-off mode from sign-off's own timer (the table above classes the buffers by the pin they feed).

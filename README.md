@@ -8,7 +8,7 @@ The picture is the routed block of run 10: the eight macros in facing pairs alon
 
 ## Targets and results
 
-Run 10 ran the flow from a clean clone of commit 0685f6e and the checks and sign-off at commit fea56ea, whose changes after 0685f6e touch no flow stage (runs/10-closure.rst). Every figure below is from run 10.
+Run 10 ran the flow from a clean clone of commit 0685f6e and the checks and sign-off at commit fea56ea, whose changes after 0685f6e touch no flow stage (runs/10-closure.rst). Every figure below is from run 10; run 11, `make signoff` from a new clone (runs/11-repeat.rst), gave the same figures and SIGNOFF PASS against those that run 10 recorded.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -22,19 +22,18 @@ Run 10 ran the flow from a clean clone of commit 0685f6e and the checks and sign
 | Kit-update forecast | every target holds with M2 to M7 capacitance +10% | setup +37.7 ps at SS, hold +7.1 ps at FF (flow's extraction, functional mode) | run 10, fea56ea |
 | Kit-update census | reported | 1,308 of 91,186 routed standard-cell instances banned (1.43%), no banned sequential cell | run 10, fea56ea |
 | Size | about 92,000 cells (corrected from 50,000) | 93,977 synthesized, 91,186 standard cells routed (4,086 hold buffers) | run 10, fea56ea |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults not applicable; record written by this run) | run 10, fea56ea |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean clone, against the recorded figures (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) | run 11, d9d2f9f (flow stages built at fea56ea) |
 
 ## State
 
 RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). One change came after it, with its reason from the kit-update forecast: each lane keeps eight copies of its byte index (commit 46567a2).
 
-Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation; coverage (99.5% of lines, 99.2% of branches, run 10); constraints by mode; floorplan; scan stitching after the clock tree, each clock leaf's flops together, with the scan shift simulation of the final netlist (all 16 chains pass, run 10); clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the closure of run 06's failing classes (slew, port buffers, VSS drop, hold buffers from 14,701 to 4,086, setup margin for the kit update; runs/10-closure.rst); the whole sign-off of both modes at the three corners on the database of run 10, with runs/signoff.csv recorded from it; the project's own layout checks; kit-update census and forecast on the routed database. signoff/pending is empty.
+Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation; coverage (99.5% of lines, 99.2% of branches, run 10); constraints by mode; floorplan; scan stitching after the clock tree, each clock leaf's flops together, with the scan shift simulation of the final netlist (all 16 chains pass, run 10); clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the closure of run 06's failing classes (slew, port buffers, VSS drop, hold buffers from 14,701 to 4,086, setup margin for the kit update; runs/10-closure.rst); the whole sign-off of both modes at the three corners on the database of run 10, with runs/signoff.csv recorded from it, and `make signoff` from a new clone passing against it (run 11); the project's own layout checks; kit-update census and forecast on the routed database. signoff/pending is empty.
 
 Open:
 - The ECO stage (`make eco`, `flow/eco_repair.tcl`) has not yet run through detailed routing. `make signoff` runs it only when the closure check finds a miss, and run 10 left none. Its fix for run 07's stop (DRT-1231) is in place but unproved.
 - Mutation check: 29 of 30 and 16 of 20 mutants caught (run 10); the survivor was argued unobservable, not proved equivalent.
 - Cross-leaf scan hops carry one or two hold buffers each (3,816 of the 4,086); a margin between 5 and 15 ps for them was not tried.
-- A second `make signoff` from a new clone at the final commit, to show the recorded figures repeat, has not been run.
 - The kit-update ECO itself.
 
 ## Tools
