@@ -6,11 +6,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/dsd2pcm.toml
 
-.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci signoff clean
+.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci signoff signoff-checks clean
 
 all: tables-check bench fourstate
 
 include flow/Makefile.inc
+include eco/Makefile.inc
 
 # table contents and output shift
 tables:
@@ -42,10 +43,12 @@ PLACED_DB := build/flow/results/asap7/dsd2pcm/$(FLOW_VARIANT)/3_place.odb
 early:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DB)
 
-# kit-update census on the placed database
+# kit update census on the placed database, at most LIMIT_PCT of banned cells
+LIMIT_PCT ?= 8
+
 eco-census:
-	$(PYTHON) eco/banned_cells.py --out build/eco/banned.txt
-	DB=$(PLACED_DB) BANNED=build/eco/banned.txt openroad -no_splash -exit eco/census.tcl
+	$(PYTHON) eco/banned_cells.py --out $(dir $(PLACED_DB))banned.txt
+	DB=$(PLACED_DB) BANNED=$(dir $(PLACED_DB))banned.txt LIMIT_PCT=$(LIMIT_PCT) openroad -no_splash -exit eco/census.tcl
 
 # the test command of continuous integration
 ci: tables-check fourstate
@@ -54,14 +57,43 @@ ci: tables-check fourstate
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"
 
-# The whole sign-off: the flow from synthesis to GDS, then the project's own
-# checks on the final database and netlist, the four-state simulation and
-# signoff itself. When sign-off's timing and electrical checks find misses
-# on the flow's database, the ECO stage repairs them on that database, and
-# everything after runs on the ECO's result. Every part runs, and the target
-# fails if any of them does.
-CLOSURE_DIR := build/signoff/closure
-ALL_PASSED  := $(PYTHON) -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; sys.exit(any(c['status'] != 'pass' for c in checks.values()))"
+# Own checks and sign-off of one configuration: core utilization, SLVT
+# share and the clock tree, the scan shift simulation of the final netlist,
+# the four-state simulation, the kit update census (CENSUS_LIMIT_PCT of
+# banned cells at most), CHECK_EXTRA and signoff itself. Every part runs,
+# and the target fails if any of them does.
+CHECK_VARIANT    ?= base
+CHECK_CONFIG     ?= $(CONFIG)
+CHECK_EXTRA      ?=
+CENSUS_LIMIT_PCT ?= 8
+
+signoff-checks:
+	@final=build/flow/results/asap7/dsd2pcm/$(CHECK_VARIANT); \
+	failed=""; \
+	$(MAKE) layout-checks FLOW_VARIANT=$(CHECK_VARIANT) || failed="$$failed layout-checks"; \
+	BUILD_DIR=$(CURDIR)/build/scan/$(CHECK_VARIANT) bash tests/scan/run.sh $$final/6_final.v \
+		$$final/scan_chains.txt || failed="$$failed scan-shift"; \
+	BUILD_DIR=$(CURDIR)/build/fourstate/$(CHECK_VARIANT) bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	$(MAKE) eco-census PLACED_DB=$$final/6_final.odb LIMIT_PCT=$(CENSUS_LIMIT_PCT) || failed="$$failed eco-census"; \
+	for target in $(CHECK_EXTRA); do \
+		$(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	$(SIGNOFF) run $(CHECK_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(CHECK_VARIANT) $(CHECK_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed on $(CHECK_VARIANT):$$failed"; exit 1; fi; \
+	echo "signoff: every part passed on $(CHECK_VARIANT)"
+
+# The whole sign-off of both configurations. The first closure is the flow
+# from synthesis to GDS. When sign-off's timing and electrical checks find
+# misses on it, the closure ECO stage repairs them on that database, and the
+# signed-off database is the ECO's. The kit update ECO then starts from the
+# signed-off database. Its detailed routing takes about 45 GB, so it runs
+# alone, and the two configurations' checks and sign-off run side by side
+# after it, on BESIDE_CORES each. Every part runs, and the target fails if
+# any of them does.
+CLOSURE_DIR   := build/signoff/closure
+SIGNOFF_LOGS  := build/signoff/logs
+BESIDE_CORES  ?= 7
+ALL_PASSED    := $(PYTHON) -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; sys.exit(any(c['status'] != 'pass' for c in checks.values()))"
 
 signoff:
 	$(MAKE) finish
@@ -72,16 +104,22 @@ signoff:
 		$(MAKE) eco ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=eco || exit 1; \
 		variant=eco; \
 	fi; \
-	final=build/flow/results/asap7/dsd2pcm/$$variant; \
 	failed=""; \
-	$(MAKE) layout-checks FLOW_VARIANT=$$variant || failed="$$failed layout-checks"; \
-	BUILD_DIR=$(CURDIR)/build/scan/final bash tests/scan/run.sh $$final/6_final.v \
-		$$final/scan_chains.txt || failed="$$failed scan-shift"; \
-	$(MAKE) fourstate || failed="$$failed fourstate"; \
-	$(MAKE) eco-census PLACED_DB=$$final/6_final.odb || failed="$$failed eco-census"; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed on $$variant:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed on $$variant"
+	$(MAKE) kit-eco KIT_ECO_FROM=$$variant || failed="kit-eco"; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/*; \
+	( $(MAKE) signoff-checks CHECK_VARIANT=$$variant SIGNOFF_CORES=$(BESIDE_CORES) \
+		> $(SIGNOFF_LOGS)/$$variant.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$variant.status ) & \
+	if [ -z "$$failed" ]; then \
+		$(MAKE) signoff-checks CHECK_VARIANT=$(KIT_ECO_VARIANT) CHECK_CONFIG=signoff/dsd2pcm_eco.toml \
+			CHECK_ARGS="-D start=$$variant" CHECK_EXTRA=kit-eco-changes CENSUS_LIMIT_PCT=0 \
+			KIT_ECO_FROM=$$variant SIGNOFF_CORES=$(BESIDE_CORES) || failed="$(KIT_ECO_VARIANT)"; \
+	fi; \
+	wait; \
+	tail -n 40 $(SIGNOFF_LOGS)/$$variant.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/$$variant.status)" = 0 ] || failed="$$variant $$failed"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: every part passed on $$variant and $(KIT_ECO_VARIANT)"
 
 clean:
 	rm -rf build/*

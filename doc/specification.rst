@@ -308,4 +308,36 @@ One change followed, in commit 46567a2. Timed with the kit update's 10% higher w
 Kit-update ECO
 --------------
 
-The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. A script derives the banned list from the installed Liberty and the raised RC from the kit's RC settings, and writes both under ``build/``. The ECO runs on the signed-off routed database, swaps SLVT sequential cells for their LVT twins in place, replaces banned gates, repairs at the raised capacitance and routes incrementally. It may change at most 10% of instances and moves no macro or pin. The census of banned cells is reported from the first synthesis, and the first closure keeps about 20 ps of setup slack on wire-heavy paths for the capacitance increase.
+The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. Two scripts derive the change from the installed kit and write it under ``build/kit``. The banned list comes from the Liberty, whose input pins are counted there (181 cells over the four flavours). The raised RC comes from the kit's extraction rules and its layer RC settings, with every capacitance table of M2 to M7 scaled by 1.1. The flow's estimates during the ECO, its final extraction and sign-off's extraction at every corner all use the raised files, and the kit's DRC and LVS decks apply unchanged.
+
+The frozen design's RTL and flow scripts stay as they are, so ``make`` still rebuilds the signed-off database, and the ECO is a script on that database (``eco/kit_eco.tcl``, flow variant ``kit_eco``). The first closure uses no SLVT sequential cell, so the census finds only gates: 863 AOI211, 236 AOI22, 125 OAI22 and 84 AOI221, all of drive x1 (1,308 of 91,186 cells, run 10). The kit has no allowed twin for them, so each gate is split in two. The main gate keeps the instance's name, flavour and origin and is narrower than the gate it replaces, so it stays where it was. A helper gate next to it combines the remaining inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned gate
+     - Main gate
+     - Helper gate
+     - Inputs kept on the main gate
+   * - AOI211
+     - AOI21x1, or NOR3x1
+     - OR2x2 of B and C, or AND2x2 of A1 and A2
+     - A1 and A2, or B and C
+   * - AOI22
+     - AOI21x1
+     - AND2x2 of the other pair
+     - either pair
+   * - OAI22
+     - OAI21x1
+     - OR2x2 of the other pair
+     - either pair
+   * - AOI221
+     - AOI21x1, or NOR2x1
+     - AO21x1 of the other pair and C, or AO22x1 of both pairs
+     - either pair, or C
+
+For each gate we choose the option that keeps its input with the least setup slack on the main gate, so that input still passes one stage. An SLVT flip-flop, latch or clock gate would be swapped in place for its LVT twin.
+
+The ECO then repairs slew, capacitance, setup and hold at the raised capacitance, with the flow's margins. Every cell that keeps its place and is no wider than before is locked during legalization, so only new and enlarged cells move. Routing is not incremental. With the wires of the untouched nets kept, the incremental global route still gave guides for every net, and the detailed router laid a second route over the first, with 2.3 million violations in its first pass (run 12). So the ECO removes every signal wire and routes the whole block again on the unchanged placement, which costs about an hour. Fill, the final report and the GDS follow as in the flow.
+
+The ECO's own checks are the census (no banned cell may remain), the list of changed instances against the signed-off database (at most 10% of its standard-cell instances, and no macro moved), and the checks of the first closure. Sign-off of the ECO has its own configuration with the same limits, the raised rules at every corner, and a frozen table that keeps the ports, pins, pin order, outline, clock tree and the place of every cell of the signed-off database.
