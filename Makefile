@@ -60,12 +60,14 @@ ci: tables-check fourstate
 # Own checks and sign-off of one configuration: core utilization, SLVT
 # share and the clock tree, the scan shift simulation of the final netlist,
 # the four-state simulation, the kit update census (CENSUS_LIMIT_PCT of
-# banned cells at most), CHECK_EXTRA and signoff itself. Every part runs,
-# and the target fails if any of them does.
+# banned cells at most), CHECK_EXTRA and signoff itself, with SIGNOFF_FLAGS
+# (--release for a release). Every part runs, and the target fails if any
+# of them does.
 CHECK_VARIANT    ?= base
 CHECK_CONFIG     ?= $(CONFIG)
 CHECK_EXTRA      ?=
 CENSUS_LIMIT_PCT ?= 8
+SIGNOFF_FLAGS    ?=
 
 signoff-checks:
 	@final=build/flow/results/asap7/dsd2pcm/$(CHECK_VARIANT); \
@@ -78,7 +80,7 @@ signoff-checks:
 	for target in $(CHECK_EXTRA); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	$(SIGNOFF) run $(CHECK_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(CHECK_VARIANT) $(CHECK_ARGS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CHECK_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(CHECK_VARIANT) $(CHECK_ARGS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed on $(CHECK_VARIANT):$$failed"; exit 1; fi; \
 	echo "signoff: every part passed on $(CHECK_VARIANT)"
 

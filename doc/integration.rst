@@ -70,7 +70,7 @@ Pins
      -
      -
 
-The regions are set by pin constraints ahead of pin placement. The pin placer then puts the pins inside them on the asap7 platform's pin layers, which the flow keeps (M4 on the west and east edges, M5 on the south edge). The flow sets no pin pitch and no run records one, so the exact pin positions must be taken from the LEF abstract. The supply pins are the VDD and VSS straps of the M8/M9 mesh (see Supply and IR drop).
+The regions are set by pin constraints ahead of pin placement. The pin placer then puts the pins inside them on the asap7 platform's pin layers, which the flow keeps: M4 on the west and east edges and M5 on the south edge, as the LEF abstract of ``make handoff`` shows. The flow sets no pin pitch and no run records one, so the exact pin positions must be taken from the LEF abstract. The supply pins are the VDD and VSS straps of the M8/M9 mesh (see Supply and IR drop).
 
 The ingress port registers sit within 20 um of their pins (the specification, section Budgets at the slow corner). In run 10 sign-off's port check found every port meeting the logic through a buffer, and each ``scan_in`` and ``scan_out`` pin has a buffer of its own beside it.
 
@@ -252,6 +252,8 @@ Hand-off views
      - one file for each of the modes ``func`` and ``shift``
    * - Changed instances
      - for ``kit_eco`` only, the list of instances that the ECO changed
+
+The abstract blocks every layer from M1 to M9 over the whole block, pins and supply straps included (``write_abstract_lef -bloat_occupied_layers``), so chip wiring must not cross the block. A router that refuses pins under a blockage needs an abstract with cut-outs, which the flow does not write.
 
 The kit has one set of extraction rules for every corner, so the SPEF files of the three corners come from the same extraction. The Liberty models describe the functional mode only, with ``scan_en`` held at 0. Shift timing at the chip level is taken from the netlist, the SPEF and the ``shift`` SDC. The figures in these notes come from the sign-off runs, not from the hand-off views.
 

@@ -308,7 +308,7 @@ One change followed, in commit 46567a2. Timed with the kit update's 10% higher w
 Kit-update ECO
 --------------
 
-The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. Two scripts derive the change from the installed kit and write it under ``build/kit``. The banned list comes from the Liberty, whose input pins are counted there (181 cells over the four flavours). The raised RC comes from the kit's extraction rules and its layer RC settings, with every capacitance table of M2 to M7 scaled by 1.1. The flow's estimates during the ECO, its final extraction and sign-off's extraction at every corner all use the raised files, and the kit's DRC and LVS decks apply unchanged.
+The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. Two scripts derive the change from the installed kit and write it under ``build/kit``. The banned list comes from the Liberty, whose input pins are counted there (181 cells over the four flavours, in runs 13 and 14). The raised RC comes from the kit's extraction rules and its layer RC settings, with every capacitance table of M2 to M7 scaled by 1.1. The flow's estimates during the ECO, its final extraction and sign-off's extraction at every corner all use the raised files, and the kit's DRC and LVS decks apply unchanged.
 
 The frozen design's RTL and flow scripts stay as they are, so ``make`` still rebuilds the signed-off database, and the ECO is a script on that database (``eco/kit_eco.tcl``, flow variant ``kit_eco``). The first closure uses no SLVT sequential cell, so the census finds only gates: 863 AOI211, 236 AOI22, 125 OAI22 and 84 AOI221, all of drive x1 (1,308 of 91,186 cells, run 10). The kit has no allowed twin for them, so each gate is split in two. The main gate keeps the instance's name, flavour and origin and is narrower than the gate it replaces, so it stays where it was. A helper gate next to it combines the remaining inputs.
 
@@ -338,6 +338,8 @@ The frozen design's RTL and flow scripts stay as they are, so ``make`` still reb
 
 For each gate we choose the option that keeps its input with the least setup slack on the main gate, so that input still passes one stage. An SLVT flip-flop, latch or clock gate would be swapped in place for its LVT twin.
 
-The ECO then repairs slew, capacitance, setup and hold at the raised capacitance, with the flow's margins. Every cell that keeps its place and is no wider than before is locked during legalization, so only new and enlarged cells move. Routing is not incremental. With the wires of the untouched nets kept, the incremental global route still gave guides for every net, and the detailed router laid a second route over the first, with 2.3 million violations in its first pass (run 12). So the ECO removes every signal wire and routes the whole block again on the unchanged placement, which costs about an hour. Fill, the final report and the GDS follow as in the flow.
+The timing of the split layout is judged on a new global route. The flow's extraction of the signed-off layout no longer fits it, since the split moves inputs to new gates and the whole block is routed again, and repair on that extraction left 66 setup misses on the core reset's buffer tree (run 13). So the ECO legalizes the new gates, removes every signal wire, routes the block globally and repairs on that route at the raised capacitance: slew and capacitance with the flow's margins, setup with a margin of 20 ps and hold with 5 ps. The flow's 15 ps hold margin for scan hops between clock leaves is not applied. In both legalizations every cell of the signed-off database that keeps its place and is no wider than before is locked, so only new and enlarged cells can move, and sign-off's frozen placement fails if an enlarged one did.
+
+Detailed routing is not incremental. With the wires of the untouched nets kept, the incremental global route still gave guides for every net, and the detailed router laid a second route over the first, with 2.3 million violations in its first pass (run 12). So the ECO routes every signal net again in detail, which takes about an hour. Fill, the final report and the GDS follow as in the flow.
 
 The ECO's own checks are the census (no banned cell may remain), the list of changed instances against the signed-off database (at most 10% of its standard-cell instances, and no macro moved), and the checks of the first closure. Sign-off of the ECO has its own configuration with the same limits, the raised rules at every corner, and a frozen table that keeps the ports, pins, pin order, outline, clock tree and the place of every cell of the signed-off database.

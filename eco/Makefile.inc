@@ -19,8 +19,13 @@ kit-files:
 	$(PYTHON) eco/banned_cells.py --out $(KIT_DIR)/banned.txt
 	$(PYTHON) scripts/kit_capacitance.py --out $(KIT_DIR)
 
-kit-eco: kit-files
-	test -s $(KIT_ECO_FROM_DIR)/6_final.odb
+# The stage reruns when the signed-off database or one of its own scripts
+# is newer than its GDS.
+KIT_ECO_SOURCES := eco/kit_eco.tcl eco/parasitics.tcl eco/banned_cells.py scripts/kit_capacitance.py
+
+kit-eco: kit-files $(KIT_ECO_DIR)/6_final.gds
+
+$(KIT_ECO_DIR)/6_final.gds: $(KIT_ECO_FROM_DIR)/6_final.odb $(KIT_ECO_SOURCES)
 	mkdir -p $(KIT_ECO_DIR)
 	rm -f $(KIT_ECO_DIR)/*
 	for file in 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc clock_period.txt scan_chains.txt; do \
@@ -31,7 +36,7 @@ kit-eco: kit-files
 		KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN)
 	test -s $(KIT_ECO_DIR)/5_route.odb
 	$(KIT_ECO_MAKE) NUM_CORES=$(KIT_ECO_CORES) do-finish do-gds
-	test -s $(KIT_ECO_DIR)/6_final.gds
+	test -s $@
 
 # Changed instances, against the signed-off database
 kit-eco-changes:

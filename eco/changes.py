@@ -78,6 +78,7 @@ def main():
         print(f"changes: macros changed or moved: {' '.join(moved_macros)}")
         failed = True
     if share > args.limit_pct:
+        print(f"changes: over the limit of {args.limit_pct:g}%")
         failed = True
     sys.exit(1 if failed else 0)
 

@@ -1,7 +1,7 @@
 Run 12: kit-update ECO with incremental routing (stopped)
 ==========================================================
 
-The first run of the kit-update ECO (``make kit-eco``, 2026-12-26, 12 threads) started from run 11's signed-off ``base`` database, which is identical to run 10's. It kept the wires of every net that the ECO left alone, removed the wires of the nets whose pins changed or moved, and called ``global_route -start_incremental`` before the edits and ``global_route -end_incremental`` after them, as the incremental flow of OpenROAD describes.
+The first run of the kit-update ECO (``make kit-eco``, 2026-12-26, 12 threads, from the working copy ahead of commit c6546c0) started from run 11's signed-off ``base`` database, whose routed database is identical to run 10's. It kept the wires of every net that the ECO left alone, removed the wires of the nets whose pins changed or moved, and called ``global_route -start_incremental`` before the edits and ``global_route -end_incremental`` after them, as the incremental flow of OpenROAD describes.
 
 Everything up to routing went as planned::
 
@@ -15,7 +15,7 @@ Everything up to routing went as planned::
    [INFO RSZ-0033] No hold violations found.
    kit_eco: 6117 nets to route again
 
-The legalizer moved the 1,316 new cells by 11.0 um at most. The detailed router then assigned tracks to every net of the block (399,880 vertical and 285,880 horizontal wires, as in a full route) while the kept wires stayed in place, and its first pass reported 1,063,980 violations at 30% and 2,328,371 at 80%, at 45 GB. Run 10's first pass had 16,557 at 80%. We stopped the run after 17 minutes of detailed routing.
+The legalizer placed the 1,315 new cells and the one resized cell, moving them by 11.0 um at most. The detailed router then assigned tracks to every net of the block (399,880 vertical and 285,880 horizontal wires, as in a full route) while the kept wires stayed in place, and its first pass reported 1,063,980 violations at 30% and 2,328,371 at 80%, at 45 GB. Run 10's first pass had 16,557 at 80%. We stopped the run after 17 minutes of detailed routing.
 
 Cause and fix
 -------------

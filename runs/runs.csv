@@ -9,3 +9,5 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 09-closure-trials,551faaa to 41e4830,tree stage and global route (trials),+45.2 (global route; density 0.60 with 45 ps margin),0.0,0.0 (no failing endpoint),0,n/a,n/a,93977 synthesized,hold buffers 14238 -> 2440 by leaf-ordered chains and hold margins by class; M8/M9 mesh doubled (T3 VSS 19.0 -> 10.6 mV in the flow's solver); density 0.50; byte index copies for the kit forecast (-12.7 ps on run 06)
 10-closure,0685f6e (flow) and fea56ea (checks and sign-off),sign-off (make signoff from a clean checkout),+45.5 (SS),0.0,+6.9 (FF),0,0,12656,93977 synthesized / 91186 routed,SIGNOFF PASS on the record run (the make signoff run before it failed only record against run 06's figures); no pending row; 4086 hold buffers; VSS 1.46%; kit forecast +37.7 ps setup at SS
 11-repeat,fea56ea (flow) and d9d2f9f (checks and sign-off),sign-off (make signoff from a clean checkout),+45.5 (SS),0.0,+6.9 (FF),0,0,12656,93977 synthesized / 91186 routed,SIGNOFF PASS against the figures recorded by run 10 (29 passed); every stage database from floorplan to detailed route identical to run 10 but global route
+12-kit-eco-incremental,working copy ahead of c6546c0 (ECO on run 11),ECO detailed route (stopped),+40.9 (before the split; flow constraints),n/a,+7.1 (before the split),n/a,2328371 (first router pass at 80%),n/a,91186 + 1315 ECO cells,kept wires and incremental guides gave a second route over the first; stopped
+13-kit-eco-first,working copy ahead of c6546c0 (ECO on run 11),sign-off of kit_eco,-36.8 (SS),-1246.0,+3.9 (FF),0,0,12736,92501 routed (1308 split + 7 buffers),SIGNOFF FAIL: setup on the core reset tree (repair had read the old extraction) and an unused frozen exception
