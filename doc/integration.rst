@@ -260,7 +260,29 @@ The kit has one set of extraction rules for every corner, so the SPEF files of t
 Kit-update ECO
 --------------
 
-After the first sign-off, the late kit release bans SLVT flip-flops, latches and clock gates and every AOI or OAI gate of four or more inputs, and it raises the unit capacitance of M2 to M7 by 10%. The ECO works on the signed-off routed database. It replaces the banned cells with allowed ones and repairs timing at the raised capacitance, and it moves no macro and no pin, so the pin positions and the macro row stay as above. For its results, see the README.
+After the first sign-off, the late kit release bans SLVT flip-flops, latches and clock gates and every AOI or OAI gate of four or more inputs, and it raises the unit capacitance of M2 to M7 by 10%. The ECO works on the signed-off routed database. It splits each of the 1,308 banned gates into two allowed ones and repairs timing at the raised capacitance, and it moves no macro and no pin, so the pins, the macro row and the supply mesh stay as above. Every signal net is routed again, so the ECO's parasitics, clock arrivals and timing models differ slightly from the first closure's, and the chip must take them from the ``kit_eco`` views. The figures below are from run 14, at the raised capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, earliest to latest
+     - Mean
+     - Skew
+   * - SS
+     - 329.6 to 396.5 ps
+     - 363.3 ps
+     - 67.0 ps
+   * - TT
+     - 244.4 to 298.4 ps
+     - 271.0 ps
+     - 54.1 ps
+   * - FF
+     - 195.5 to 245.0 ps
+     - 220.2 ps
+     - 49.4 ps
+
+The worst setup slack at SS is +24.6 ps, on ``s_axis_tlast`` into its port register, and the worst hold slack at FF is +4.1 ps, on a scan hop between lanes. The skew of ``clk`` at the port registers is 28.3 ps at SS. The static drop is 1.46% on VSS and 1.02% on VDD at 80.61 mW (estimates). The README gives the ECO's other results.
 
 Estimates
 ---------
@@ -268,5 +290,5 @@ Estimates
 The SRAM views of the kit are typical only. The flow uses the same view at every corner, with twice the usual derate. The following figures rest on these views and are therefore estimates:
 
 - SRAM timing at SS and FF, including the SRAM arcs inside the SS and FF timing models,
-- the power of the block (80.15 mW in run 10),
-- the IR drop (VSS 1.46% and VDD 1.02% in run 10).
+- the power of the block (80.15 mW in run 10, 80.61 mW for the ECO in run 14),
+- the IR drop (VSS 1.46% and VDD 1.02% in runs 10 and 14).
