@@ -52,6 +52,21 @@ After a pull to commit 90aa56e in the same clone, ``signoff run signoff/dsd2pcm_
 
 ``signoff`` does not take ``--record`` and ``--release`` in one run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the ECO's run recorded its figures in runs/signoff.csv without the release bars, and the release of both configurations follows in run 15. The first closure passed the release bars here (23:37). In the ECO's frozen check, every item passed: 1,316 cells added, 1,319 resized, 1 moved (the excepted one) and 0 removed, with 53,922 nets routed again. The goal gives 2.89% of the signed-off database's standard cells changed.
 
+Worst paths of the ECO
+----------------------
+
+Setup at SS, functional mode (data part; the launch is the mean register clock arrival plus the 590 ps outside the block, the capture is the port register's own clock at 1.2213 ns)::
+
+                              0.5900    0.9541 ^ input external delay
+     1    1.2132    0.0124    0.0038    0.9579 ^ s_axis_tlast (in)
+     1    0.5882    0.0108    0.0252    0.9831 ^ hold17974/Y (BUFx2_ASAP7_75t_R)
+     1   20.8671    0.1400    0.0606    1.0437 ^ input123/Y (BUFx2_ASAP7_75t_L)
+     1    3.2260    0.0350    0.0957    1.1395 ^ u_ingress/_4724_/Y (AND2x2_ASAP7_75t_R)
+                    0.0352    0.0014    1.1409 ^ u_ingress/port_last$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                                        0.0246   slack (MET)
+
+The ingress pins and their port registers bind, as in the first closure (+45.5 ps there, on ``s_axis_tdata[38]``). The 21 fF that ``input123`` drives is the wire from the west pin to the register, which the raised capacitance makes slower. Hold at FF binds on the scan hop ``g_lane[1].u_lane/starting`` to the scan input of ``g_lane[0].u_lane/entry_r[2][12]``, +4.1 ps, in both modes.
+
 Before and after
 ----------------
 
