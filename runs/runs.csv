@@ -12,3 +12,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 12-kit-eco-incremental,working copy ahead of c6546c0 (ECO on run 11),ECO detailed route (stopped),+40.9 (before the split; flow constraints),n/a,+7.1 (before the split),n/a,2328371 (first router pass at 80%),n/a,91186 + 1315 ECO cells,kept wires and incremental guides gave a second route over the first; stopped
 13-kit-eco-first,working copy ahead of c6546c0 (ECO on run 11),sign-off of kit_eco,-36.8 (SS),-1246.0,+3.9 (FF),0,0,12736,92501 routed (1308 split + 7 buffers),SIGNOFF FAIL: setup on the core reset tree (repair had read the old extraction) and an unused frozen exception
 14-release,c6546c0 (checks and sign-off; first closure built at fea56ea),sign-off of both configurations (make signoff in run 11's clone),base +45.5 / kit_eco +24.6 (SS),0.0,base +6.9 / kit_eco +4.1 (FF),0,0,base 12656 / kit_eco 12738,91186 / 92502 routed,base SIGNOFF PASS; kit_eco failed only frozen (one enlarged cell moved one site) and record (first run); record run then SIGNOFF PASS
+15-release-bars,e8f1bdc (stages built by runs 11 and 14),make signoff with the release bars on both configurations,base +45.5 / kit_eco +24.6 (SS),0.0,base +6.9 / kit_eco +4.1 (FF),0,0,base 12656 / kit_eco 12738,91186 / 92502 routed,SIGNOFF PASS with --release for both (29 and 30 passed); release 1.0

@@ -8,7 +8,7 @@ The picture is the routed block after the kit-update ECO (run 14): the eight mac
 
 ## Targets and results
 
-The block exists in two configurations. The first closure is the flow's own result (variant `base`), signed off in run 10 and repeated in run 11. The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO). Both were built and judged by `make signoff` in run 14 (commit c6546c0, with the first closure's flow stages built at commit fea56ea by run 11 in the same clone and unchanged since), and every figure below is from run 14. The first closure's figures equal those of runs 10 and 11. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
+The block exists in two configurations. The first closure is the flow's own result (variant `base`), signed off in run 10 and repeated in run 11. The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO). Both were built and judged by `make signoff` in run 14 (commit c6546c0, with the first closure's flow stages built at commit fea56ea by run 11 in the same clone and unchanged since) and judged again with the release bars in run 15 (commit e8f1bdc). Every figure below is from run 14, and run 15 gave the same. The first closure's figures equal those of runs 10 and 11. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | First closure | Kit-update ECO |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The block exists in two configurations. The first closure is the flow's own resu
 | Banned cells (kit update) | none after the ECO | 1,308 of 91,186 (1.43%) | 0 of 92,502 |
 | Changed cells (ECO) | at most 10%, no macro or pin moved |  | 2,635 of 91,186 (2.89%), no macro or pin moved |
 | Size | about 92,000 cells (corrected from 50,000) | 93,977 synthesized, 91,186 routed | 92,502 routed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) in `make signoff`, and with the release bars | SIGNOFF PASS (29 passed) in the record run after `make signoff` (runs/14-release.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) in `make signoff SIGNOFF_FLAGS=--release`, run 15 at e8f1bdc | SIGNOFF PASS with the release bars (30 passed), same run |
 
 ## State
 
@@ -32,8 +32,8 @@ RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation; coverage (99.5% of lines, 99.2% of branches, run 10); constraints by mode; floorplan; scan stitching after the clock tree, each clock leaf's flops together, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the closure of run 06's failing classes (runs/10-closure.rst); the whole sign-off of the first closure (runs 10, 11 and 14). The kit-update ECO: banned cells and raised RC derived from the installed kit (`eco/banned_cells.py`, `scripts/kit_capacitance.py`), every banned gate split into allowed cells, repair at the raised capacitance, routing, fill and GDS as a script on the signed-off database (`eco/kit_eco.tcl`); its own checks (census, list of changed instances, layout checks, scan shift simulation of the ECO netlist, four-state simulation); its sign-off configuration with the raised rules at every corner, a frozen table and a goal on the changed cells (signoff/dsd2pcm_eco.toml); the hand-off views of both configurations (`make handoff`) and the integration notes (doc/integration.rst). signoff/pending is empty.
 
 Open:
-- Run 14's `make signoff` gave SIGNOFF PASS for the first closure and failed the ECO on two items, which were then closed outside that run (runs/14-release.rst): `record`, since no figures of the new configuration were recorded yet, and `frozen`, on one cell that the ECO's setup repair enlarged and the legalizer moved one site (`place11889`, now excepted with its reason).
-- Run 14 ran in the clone of run 11, whose first-closure stages were built at commit fea56ea before the pull. No single run has gone from a fresh clone through both configurations (about 3 h 50 min).
+- Run 14's `make signoff`, the first to build the ECO, failed it on `record` (no figures of the new configuration were recorded yet) and on `frozen`, on one cell that the ECO's setup repair enlarged and the legalizer moved one site (`place11889`, now excepted with its reason). Both were closed before run 15 (runs/14-release.rst).
+- Runs 14 and 15 ran in the clone of run 11, whose first-closure stages were built at commit fea56ea before the pulls, and run 15 reused the ECO that run 14 built. No single run has gone from a fresh clone through both configurations (about 3 h 50 min).
 - The ECO's detailed routing is not incremental: every signal net is routed again, about an hour (runs/12-kit-eco-incremental.rst).
 - The ECO's hold repair gives every path 5 ps of margin. The flow's 15 ps for scan hops between clock leaves is not applied, and the ECO's hold slack at FF is +4.1 ps against +6.9 ps before it. Its worst slew is 309.8 ps at SS, 10 ps under the limit.
 - The four-state simulation runs on the RTL, which the ECO leaves unchanged. It was not run on the ECO's netlist, whose function sign-off's equivalence, RTL comparison and gate-level bench cover.
@@ -68,9 +68,9 @@ Beside it:
 
 It builds, for `base` and `kit_eco` under build/handoff/VARIANT: the GDS, a LEF abstract, Liberty timing models at SS, TT and FF (one corner per session, functional mode), the Verilog netlist, SPEF for each corner, the SDC of the modes `func` and `shift`, and for the ECO the list of changed instances. It checks every view against its database and fails if one is missing. The integration notes (doc/integration.rst) say how the views were made and what the chip needs.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not declared yet. The first closure passed the release bars in run 14's release run. `make signoff SIGNOFF_FLAGS=--release` on both configurations (run 15) was started at commit e8f1bdc and has not been recorded.
+Release 1.0 of dsd2pcm is commit e8f1bdc, both configurations. In run 15, `make signoff SIGNOFF_FLAGS=--release` at that commit gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing (runs/15-release-bars.rst). The flow and ECO stages it judged were built by runs 11 and 14 in the same clone from the same inputs. Later commits change only documents and run records.
 
 ## Layout of the repository
 
