@@ -37,6 +37,7 @@ Open:
 - The ECO's detailed routing is not incremental: every signal net is routed again, about an hour (runs/12-kit-eco-incremental.rst).
 - The ECO's hold repair gives every path 5 ps of margin. The flow's 15 ps for scan hops between clock leaves is not applied, and the ECO's hold slack at FF is +4.1 ps against +6.9 ps before it. Its worst slew is 309.8 ps at SS, 10 ps under the limit.
 - The four-state simulation runs on the RTL, which the ECO leaves unchanged. It was not run on the ECO's netlist, whose function sign-off's equivalence, RTL comparison and gate-level bench cover.
+- `make kit-eco` reruns the ECO when the signed-off database or one of the ECO's scripts is newer than its GDS, but not when only `KIT_ECO_FROM` or a margin given on the command line changes. The ECO script repeats the flow's closure ECO's closing routing and fill steps instead of sharing them, and one of its comments says the second gate feeds the main gate's last input, which for the NOR2 and NOR3 options is the first.
 - The closure ECO stage (`make eco`, `flow/eco_repair.tcl`) has not run through detailed routing, since no closure check has found a miss since run 06.
 - Mutation check: 29 of 30 and 16 of 20 mutants caught (run 10); the survivor was argued unobservable, not proved equivalent.
 - Cross-leaf scan hops of the first closure carry one or two hold buffers each (3,816 of its 4,086); a margin between 5 and 15 ps for them was not tried.
