@@ -310,14 +310,14 @@ Kit-update ECO
 
 The late kit release bans SLVT flip-flops, latches and clock gates, and every AOI or OAI cell of four or more inputs (A2O1A1I and O2A1O1I included), and raises the unit capacitance of M2 to M7 by 10%. Two scripts derive the change from the installed kit and write it under ``build/kit``. The banned list comes from the Liberty, whose input pins are counted there (181 cells over the four flavours, in runs 13 and 14). The raised RC comes from the kit's extraction rules and its layer RC settings, with every capacitance table of M2 to M7 scaled by 1.1. The flow's estimates during the ECO, its final extraction and sign-off's extraction at every corner all use the raised files, and the kit's DRC and LVS decks apply unchanged.
 
-The frozen design's RTL and flow scripts stay as they are, so ``make`` still rebuilds the signed-off database, and the ECO is a script on that database (``eco/kit_eco.tcl``, flow variant ``kit_eco``). The first closure uses no SLVT sequential cell, so the census finds only gates: 863 AOI211, 236 AOI22, 125 OAI22 and 84 AOI221, all of drive x1 (1,308 of 91,186 cells, run 10). The kit has no allowed twin for them, so each gate is split in two. The main gate keeps the instance's name, flavour and origin and is narrower than the gate it replaces, so it stays where it was. A helper gate next to it combines the remaining inputs.
+The frozen design's RTL and flow scripts stay as they are, so ``make`` still rebuilds the signed-off database, and the ECO is a script on that database (``eco/kit_eco.tcl``, flow variant ``kit_eco``). The first closure uses no SLVT sequential cell, so the census finds only gates: 863 AOI211, 236 AOI22, 125 OAI22 and 84 AOI221, all of drive x1 (1,308 of 91,186 cells, run 10). The kit has no allowed twin for them, so each gate is split in two. The main gate keeps the instance's name, flavour and origin and is narrower than the gate it replaces, so it stays where it was. A second gate next to it combines the remaining inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Banned gate
      - Main gate
-     - Helper gate
+     - Second gate
      - Inputs kept on the main gate
    * - AOI211
      - AOI21x1, or NOR3x1
