@@ -58,8 +58,9 @@ ci: tables-check fourstate
 	@echo "ci: 5 passed, 0 failed"
 
 # Own checks and sign-off of one configuration: core utilization, SLVT
-# share and the clock tree, the scan shift simulation of the final netlist,
-# the four-state simulation, the kit update census (CENSUS_LIMIT_PCT of
+# share, the stream port registers and the clock tree, the scan shift
+# simulation of the final netlist, the four-state simulation of the RTL and
+# of the final netlist, the kit update census (CENSUS_LIMIT_PCT of
 # banned cells at most), CHECK_EXTRA and signoff itself, with SIGNOFF_FLAGS
 # (--release for a release). Every part runs, and the target fails if any
 # of them does.
@@ -76,6 +77,8 @@ signoff-checks:
 	BUILD_DIR=$(CURDIR)/build/scan/$(CHECK_VARIANT) bash tests/scan/run.sh $$final/6_final.v \
 		$$final/scan_chains.txt || failed="$$failed scan-shift"; \
 	BUILD_DIR=$(CURDIR)/build/fourstate/$(CHECK_VARIANT) bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	BUILD_DIR=$(CURDIR)/build/fourstate/$(CHECK_VARIANT) bash tests/fourstate/netlist.sh $$final/6_final.v \
+		|| failed="$$failed fourstate-netlist"; \
 	$(MAKE) eco-census PLACED_DB=$$final/6_final.odb LIMIT_PCT=$(CENSUS_LIMIT_PCT) || failed="$$failed eco-census"; \
 	for target in $(CHECK_EXTRA); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \

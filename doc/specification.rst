@@ -273,6 +273,10 @@ All eight macros stand in one row flush with the north core edge, in facing pair
 
 The logic band below the macros keeps the data flow west to east: ingress by the west pins, window store logic under the window pairs, sequencer and time base in the middle, lanes under the table pairs within about 100 um of both table channels, and interpolator and egress by the east pins. Media and scan pins are on the south edge, media in the west half and scan in the east half, with ``clk`` and ``rst_n`` at the centre.
 
+Port registers. The pin placer packs each stream's 67 pins into about 16 um of its edge, ``s_axis_*`` on the west at y = 66 to 82 um and ``m_axis_*`` on the east at y = 4 to 26 um. The placer alone left the stream registers 25 to 127 um from their pins (first closure, run 14), so the flow places them. Before global placement a hook finds each stream pin's register from the port (the register that captures ``s_axis_tdata``, ``s_axis_tvalid`` or ``s_axis_tlast`` at its data pin, or the one that drives ``s_axis_tready`` or an ``m_axis`` output through buffers), puts it on the row nearest its pin in one of three columns 2, 6.5 and 11 um in from the core edge, puts the gates between it and the pin beside it, buffers apart, and locks them. The hook after global placement frees them, so repair may resize them and legalization moves them a few sites at most. The layout checks measure the distance from each pin to its register's data pin on every final database, against the 20 um of the ingress budget below. ``m_axis_tready`` has no port register, and the checks time its path against its own budget instead.
+
+By the pins, the ingress port registers hang on the tree's far leaves and come in about 16 ps after the mean clock arrival at both corners. Their input delays count from the mean, so a late capture clock asks for hold delay on paths that hold only an input buffer and the reset gate, and the first trial stopped 2.3 ps short of hold at FF to keep the setup margin (run 16). The clock tree step therefore gives them three branches of their own, from a net higher up their subtree, that bring them in about 25 ps before the mean at the slow corner, well inside sign-off's port skew limit of 5% of the period.
+
 Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5 also over the macros to their M4 supply pins, M7 straps at 10.8 um, and an M8/M9 mesh at 5.4 um that forms the block's supply pins (10.8 um until run 06, whose VSS drop at table SRAM T3 by the east edge missed the 2.5% limit; run 10 read 1.46%). Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
 
 Budgets at the slow corner

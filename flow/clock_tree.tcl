@@ -1,4 +1,4 @@
-# Clock tree touch-ups: LVT cells, gated groups, far registers and the SRAM clocks
+# Clock tree touch-ups: LVT cells, gated groups, far registers, ingress port registers and the SRAM clocks
 
 # The flow sources hooks inside a procedure, so the procedures below read
 # the unit from the global namespace.
@@ -393,6 +393,118 @@ foreach group $groups {
 }
 if {[llength $groups]} {
   estimate_parasitics -placement
+}
+
+# Ingress port registers
+
+# Placed by their pins at the west edge, the ingress port registers hang on
+# the tree's far leaves and come in about 16 ps after the mean at both
+# corners (run 16). Their inputs count from the mean, so a late capture
+# clock asks for hold delay on a path that has only a buffer and a gate,
+# whose delay grows 2.6 times from the fast to the slow corner, and the
+# stage's repair then stopped at -2.3 ps of hold to keep its setup margin.
+# Each group of up to 24 of them gets a branch of its own from a net higher
+# up its subtree, chosen as for the far registers above, that brings it in
+# about 25 ps before the mean at the slow corner. That trades roughly 0.95
+# ps of setup for 1.6 ps of hold-buffer room on each path, and keeps them
+# well inside sign-off's port skew limit of 5% of the period.
+source [file join [file dirname [file normalize [info script]]] port_cells.tcl]
+
+set port_clocks {}
+dict for {name entry} [port_register_map $block] {
+  if {![string match s_axis_* $name]} continue
+  foreach register [dict get $entry registers] {
+    lappend port_clocks [$register findITerm CLK]
+  }
+}
+set port_clocks [lsort -command {apply {{a b} {
+  expr {[lindex [pin_location $a] 1] < [lindex [pin_location $b] 1] ? -1 : 1}
+}}} [lsort -unique $port_clocks]]
+if {![llength $port_clocks]} {
+  error "clock tree: no ingress port register"
+}
+
+estimate_parasitics -placement
+set all {}
+foreach net [concat [list [[$block findBTerm clk] getNet]] [lmap gate $gates {[[lindex $gate 0] findITerm GCLK] getNet}]] {
+  lappend all {*}[registers_below $net]
+}
+set mean [mean_arrival $all]
+set port_target [expr {$mean - 25.0}]
+
+set port_groups {}
+set count [expr {int(ceil([llength $port_clocks] / 24.0))}]
+set size [expr {int(ceil([llength $port_clocks] / double($count)))}]
+for {set start 0} {$start < [llength $port_clocks]} {incr start $size} {
+  set loads [lrange $port_clocks $start [expr {$start + $size - 1}]]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] px py
+    set x [expr {$x + $px / [llength $loads]}]
+    set y [expr {$y + $py / [llength $loads]}]
+  }
+  lappend port_groups [dict create name clkport_[llength $port_groups] loads $loads location [list $x $y] \
+    feeds [ancestors [[lindex $loads 0] getNet]] before [mean_arrival $loads]]
+}
+set port_leaves {}
+foreach group $port_groups {
+  foreach iterm [dict get $group loads] {
+    dict set port_leaves [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+set depth 0
+foreach group $port_groups {
+  set depth [expr {max($depth, [llength [dict get $group feeds]])}]
+}
+set best {}
+for {set level 0} {$level < $depth} {incr level} {
+  foreach extra {0 1 2} {
+    set branches {}
+    foreach group $port_groups {
+      set feeds [dict get $group feeds]
+      set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+      lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra]
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach group $port_groups branch $branches {
+      set miss [expr {[mean_arrival [dict get $group loads]] - $port_target}]
+      if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
+        dict set best $index [list $level $miss $extra]
+      }
+      remove_branch $branch
+      incr index
+    }
+  }
+}
+
+set index 0
+foreach group $port_groups {
+  lassign [dict get $best $index] level miss extra
+  set feeds [dict get $group feeds]
+  set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+  build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra
+  incr index
+}
+
+# A leaf that served only port registers loses its buffer.
+dict for {name net} $port_leaves {
+  if {[llength [$net getITerms]] == 1} {
+    set buffer [[$net getFirstOutput] getInst]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "clock tree: $name served only ingress port registers and is removed"
+  }
+}
+estimate_parasitics -placement
+foreach group $port_groups {
+  puts [format "clock tree: %d ingress port registers on %s, %+.1f ps against the mean at the slow corner (%+.1f ps before)" \
+    [llength [dict get $group loads]] [dict get $group name] [expr {[mean_arrival [dict get $group loads]] - $mean}] \
+    [expr {[dict get $group before] - $mean}]]
 }
 
 # SRAM clocks

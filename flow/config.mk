@@ -71,6 +71,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Stream port registers go by their pins before global placement, locked,
+# and are freed after it.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # At 0.60 the cells left the south-west and south-east corners of the core
 # empty and packed the lanes under the table pairs (run 06). At 0.50 they
 # spread over the core, with less global-route usage (17.64% against 17.91%)
