@@ -272,6 +272,42 @@ proc remove_branch {insts} {
   }
 }
 
+# The feed of each group at a level of its subtree and the extra stages
+# that bring the group's mean arrival closest to its target. Every group
+# tries each level with none, one or two extra buffers, all groups at once.
+proc branch_feed {group level} {
+  set feeds [dict get $group feeds]
+  return [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+}
+
+proc best_branches {groups} {
+  set depth 0
+  foreach group $groups {
+    set depth [expr {max($depth, [llength [dict get $group feeds]])}]
+  }
+  set best {}
+  for {set level 0} {$level < $depth} {incr level} {
+    foreach extra {0 1 2} {
+      set branches {}
+      foreach group $groups {
+        lappend branches [build_branch [dict get $group name] [branch_feed $group $level] [dict get $group location] \
+          [dict get $group loads] $extra]
+      }
+      estimate_parasitics -placement
+      set index 0
+      foreach group $groups branch $branches {
+        set miss [expr {[mean_arrival [dict get $group loads]] - [dict get $group target]}]
+        if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
+          dict set best $index [list $level $miss $extra]
+        }
+        remove_branch $branch
+        incr index
+      }
+    }
+  }
+  return $best
+}
+
 set reach 40.0
 set groups {}
 foreach net [$block getNets] {
@@ -354,37 +390,11 @@ foreach group $groups {
   }
 }
 
-set depth 0
-foreach group $groups {
-  set depth [expr {max($depth, [llength [dict get $group feeds]])}]
-}
-set best {}
-for {set level 0} {$level < $depth} {incr level} {
-  foreach extra {0 1 2} {
-    set branches {}
-    foreach group $groups {
-      set feeds [dict get $group feeds]
-      set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-      lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra]
-    }
-    estimate_parasitics -placement
-    set index 0
-    foreach group $groups branch $branches {
-      set miss [expr {[mean_arrival [dict get $group loads]] - [dict get $group target]}]
-      if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
-        dict set best $index [list $level $miss $extra]
-      }
-      remove_branch $branch
-      incr index
-    }
-  }
-}
-
+set best [best_branches $groups]
 set index 0
 foreach group $groups {
   lassign [dict get $best $index] level miss extra
-  set feeds [dict get $group feeds]
-  set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+  set feed [branch_feed $group $level]
   build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra
   puts [format "clock tree: %d far pins of %s on a branch from %s, %+.1f ps against their leaf (%+.1f ps before)" \
     [llength [dict get $group loads]] [[dict get $group net] getName] [$feed getName] $miss \
@@ -445,7 +455,7 @@ for {set start 0} {$start < [llength $port_clocks]} {incr start $size} {
     set y [expr {$y + $py / [llength $loads]}]
   }
   lappend port_groups [dict create name clkport_[llength $port_groups] loads $loads location [list $x $y] \
-    feeds [ancestors [[lindex $loads 0] getNet]] before [mean_arrival $loads]]
+    target $port_target feeds [ancestors [[lindex $loads 0] getNet]] before [mean_arrival $loads]]
 }
 set port_leaves {}
 foreach group $port_groups {
@@ -455,38 +465,11 @@ foreach group $port_groups {
   }
 }
 
-set depth 0
-foreach group $port_groups {
-  set depth [expr {max($depth, [llength [dict get $group feeds]])}]
-}
-set best {}
-for {set level 0} {$level < $depth} {incr level} {
-  foreach extra {0 1 2} {
-    set branches {}
-    foreach group $port_groups {
-      set feeds [dict get $group feeds]
-      set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-      lappend branches [build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra]
-    }
-    estimate_parasitics -placement
-    set index 0
-    foreach group $port_groups branch $branches {
-      set miss [expr {[mean_arrival [dict get $group loads]] - $port_target}]
-      if {![dict exists $best $index] || abs($miss) < abs([lindex [dict get $best $index] 1])} {
-        dict set best $index [list $level $miss $extra]
-      }
-      remove_branch $branch
-      incr index
-    }
-  }
-}
-
+set best [best_branches $port_groups]
 set index 0
 foreach group $port_groups {
   lassign [dict get $best $index] level miss extra
-  set feeds [dict get $group feeds]
-  set feed [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-  build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra
+  build_branch [dict get $group name] [branch_feed $group $level] [dict get $group location] [dict get $group loads] $extra
   incr index
 }
 
