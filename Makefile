@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/dsd2pcm.toml
 
-.PHONY: all tables tables-check bench mutants coverage fourstate early eco-census ci signoff signoff-checks clean
+.PHONY: all tables tables-check bench mutants formal coverage fourstate early eco-census ci signoff signoff-checks clean
 
 all: tables-check bench fourstate
 
@@ -29,6 +29,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+
+# Equivalence proofs of the mutants that survive the bench
+formal:
+	$(PYTHON) formal/prove.py -j 4 --out build/formal
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
