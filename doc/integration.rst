@@ -72,7 +72,7 @@ Pins
 
 The regions are set by pin constraints ahead of pin placement. The pin placer then puts the pins inside them on the asap7 platform's pin layers, which the flow keeps: M4 on the west and east edges and M5 on the south edge, as the LEF abstract of ``make handoff`` shows. The flow sets no pin pitch and no run records one, so the exact pin positions must be taken from the LEF abstract. The supply pins are the VDD and VSS straps of the M8/M9 mesh (see Supply and IR drop).
 
-The ingress port registers sit within 20 um of their pins (the specification, section Budgets at the slow corner). In run 10 sign-off's port check found every port meeting the logic through a buffer, and each ``scan_in`` and ``scan_out`` pin has a buffer of its own beside it.
+The stream port registers stand by their pins, as the specification's ingress budget asks (section Budgets at the slow corner): the register that captures each ``s_axis`` input and the one that drives ``s_axis_tready`` and each ``m_axis`` output, 4.3 to 15.3 um from its pin (median 9.3 um) measured from the pin's centre to the register's data pin, against the limit of 20 um. ``m_axis_tready`` is used in the same cycle and has no port register; its path to the output register's enable uses 378.2 ps of its 472 ps budget at SS. These figures come from the layout check ``port_registers`` in run 18, on the first closure that run 16 built with the port placement; the first closure of release 1.0 had its port registers 24.6 to 127.2 um from their pins. In run 10 sign-off's port check found every port meeting the logic through a buffer, and each ``scan_in`` and ``scan_out`` pin has a buffer of its own beside it.
 
 Clocks
 ------

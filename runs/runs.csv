@@ -13,3 +13,6 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 13-kit-eco-first,working copy ahead of c6546c0 (ECO on run 11),sign-off of kit_eco,-36.8 (SS),-1246.0,+3.9 (FF),0,0,12736,92501 routed (1308 split + 7 buffers),SIGNOFF FAIL: setup on the core reset tree (repair had read the old extraction) and an unused frozen exception
 14-release,c6546c0 (checks and sign-off; first closure built at fea56ea),sign-off of both configurations (make signoff in run 11's clone),base +45.5 / kit_eco +24.6 (SS),0.0,base +6.9 / kit_eco +4.1 (FF),0,0,base 12656 / kit_eco 12738,91186 / 92502 routed,base SIGNOFF PASS; kit_eco failed only frozen (one enlarged cell moved one site) and record (first run); record run then SIGNOFF PASS
 15-release-bars,e8f1bdc (stages built by runs 11 and 14),make signoff with the release bars on both configurations,base +45.5 / kit_eco +24.6 (SS),0.0,base +6.9 / kit_eco +4.1 (FF),0,0,base 12656 / kit_eco 12738,91186 / 92502 routed,SIGNOFF PASS with --release for both (29 and 30 passed); release 1.0
+16-port-registers,060b46f (flow; working build),first closure from placement to GDS with the port registers by their pins,+49.4 ingress at global route / +56.8 ingress final (SS),0.0,met at global route (trial 1: -2.3 FF),0,0,12715,91867 routed,trial 1 placement only missed hold by 2.3 ps on seven port_data inputs; trial 2 with the ingress clock branches met both and went to GDS
+17-mutation-survivors,b370b7f,mutation check and equivalence proofs,n/a,n/a,n/a,n/a,n/a,n/a,n/a,five survivors named; four proved equivalent with SBY; mutant 90 argued
+18-base-record,b370b7f (database of run 16),sign-off of the first closure with --record,+52.8 (SS),0.0,+4.7 (FF),0,0,12715,91867 routed,SIGNOFF PASS (28 passed) and every own check passed; figures recorded

@@ -1,20 +1,20 @@
 name,figure,value
 dsd2pcm,bench_instant_cycles,2223
-dsd2pcm,cell_area_um2,12656.1
+dsd2pcm,cell_area_um2,12715.4
 dsd2pcm,core_area_um2,52970.9
 dsd2pcm,core_aspect,1.5
 dsd2pcm,die_area_um2,55019.1
 dsd2pcm,excepted_endpoints,144
 dsd2pcm,exceptions,8
-dsd2pcm,hold_slack_ns,0.006904
+dsd2pcm,hold_slack_ns,0.004669
 dsd2pcm,instants_per_second,494876
 dsd2pcm,max_delays_ns,55.198
 dsd2pcm,period_ns,0.909
-dsd2pcm,power_mw,80.148
-dsd2pcm,setup_slack_ns,0.045548
+dsd2pcm,power_mw,80.535
+dsd2pcm,setup_slack_ns,0.052768
 dsd2pcm,synth_cells,93977
 dsd2pcm,timed_endpoints,58764
-dsd2pcm,wire_length_um,639775
+dsd2pcm,wire_length_um,640139
 dsd2pcm_eco,bench_instant_cycles,2223
 dsd2pcm_eco,cell_area_um2,12737.9
 dsd2pcm_eco,changed_cells_pct,2.89079
