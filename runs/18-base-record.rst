@@ -1,7 +1,7 @@
 Run 18: sign-off of the first closure with its port registers by their pins
 ===========================================================================
 
-``make signoff-checks CHECK_VARIANT=base SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` ran on 2026-12-27 from 10:53 to 11:40 in the working build, at commit b370b7f, on the first closure that run 16 built (flow of commit 060b46f; commit 822103e only moved the branch search of the clock tree step into a shared procedure and gave the same branches on trial 1's database). Every own check passed: utilization, SLVT share, the port registers by their pins, the clock tree at SS, TT and FF, the scan shift simulation of all 16 chains, the four-state simulation of the RTL and of the final netlist, and the kit-update census. Sign-off passed and wrote its figures to runs/signoff.csv::
+``make signoff-checks CHECK_VARIANT=base SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` ran on 2026-12-27 from 10:53 to 11:36 in the working build, at commit b370b7f, on the first closure that run 16 built (flow of commit 060b46f; commit 822103e only moved the branch search of the clock tree step into a shared procedure and gave the same branches on trial 1's database). Every own check passed: utilization, SLVT share, the port registers by their pins, the clock tree at SS, TT and FF, the scan shift simulation of all 16 chains, the four-state simulation of the RTL and of the final netlist, and the kit-update census. Sign-off passed and wrote its figures to runs/signoff.csv::
 
    SIGNOFF PASS dsd2pcm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
