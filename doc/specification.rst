@@ -342,8 +342,8 @@ The frozen design's RTL and flow scripts stay as they are, so ``make`` still reb
 
 For each gate we choose the option that keeps its input with the least setup slack on the main gate, so that input still passes one stage. An SLVT flip-flop, latch or clock gate would be swapped in place for its LVT twin.
 
-The timing of the split layout is judged on a new global route. The flow's extraction of the signed-off layout no longer fits it, since the split moves inputs to new gates and the whole block is routed again, and repair on that extraction left 66 setup misses on the core reset's buffer tree (run 13). So the ECO legalizes the new gates, removes every signal wire, routes the block globally and repairs on that route at the raised capacitance: slew and capacitance with the flow's margins, setup with a margin of 20 ps and hold with 5 ps. The flow's 15 ps hold margin for scan hops between clock leaves is not applied. In both legalizations every cell of the signed-off database that keeps its place and is no wider than before is locked, so only new and enlarged cells can move, and sign-off's frozen placement fails if an enlarged one did.
+The timing of the split layout is judged on two kinds of parasitics. The nets that the split rewired, and those that the legalization of the new gates moved a pin of, get a new global route. Every other net keeps the raised extraction of its signed-off wires. Timing the whole layout on the signed-off extraction left 66 setup misses on the core reset's buffer tree (run 13), since it no longer fits the rewired nets; timing it all on a new global route judged nets that the ECO never touched on routes that the router did not keep. The ECO then repairs at the raised capacitance: slew and capacitance with the flow's margins, setup with a margin of 20 ps, and hold with the flow's margins by class, 5 ps on every path and 15 ps on every path but the scan hops within one clock leaf. In both legalizations every cell of the signed-off database that keeps its place and is no wider than before is locked, so only new and enlarged cells can move, and sign-off's frozen placement fails if an enlarged one did.
 
-Detailed routing is not incremental. With the wires of the untouched nets kept, the incremental global route still gave guides for every net, and the detailed router laid a second route over the first, with 2.3 million violations in its first pass (run 12). So the ECO routes every signal net again in detail, which takes about an hour. Fill, the final report and the GDS follow as in the flow.
+Detailed routing is not incremental: every signal net is routed again in detail, which takes about an hour. Three ways of routing only the nets that the ECO changed were tried and failed (runs 12 and 19): with the kept wires in place, the router laid a second route over them or worked every window of the die; with the kept wires held as fixed wiring, it needed a session for each part of the die and left violations against held wires that it may not move. A net that the ECO did not change gets its signed-off global route back before detailed routing, so the router lays it on the layers of its signed-off wires and the raised extraction on which repair timed it still fits. In run 14 a new global route of the whole block moved one such net from M3 to M5 and its slew from 210.6 ps to 309.8 ps, against the 320 ps limit. Fill, the final report and the GDS follow as in the flow.
 
 The ECO's own checks are the census (no banned cell may remain), the list of changed instances against the signed-off database (at most 10% of its standard-cell instances, and no macro moved), and the checks of the first closure. Sign-off of the ECO has its own configuration with the same limits, the raised rules at every corner, and a frozen table that keeps the ports, pins, pin order, outline, clock tree and the place of every cell of the signed-off database.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Instances that the ECO changed, from the instance lists of two databases."""
+"""Instances that the ECO changed, and nets whose wires changed, from the lists of two databases."""
 
 import argparse
 import pathlib
@@ -21,16 +21,30 @@ def read_list(path):
     return instances
 
 
+def read_nets(path):
+    nets = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), start=1):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[1].isdigit():
+            raise SystemExit(f"changes: {path}:{number}: expected name, shape count and checksum")
+        nets[fields[0]] = (int(fields[1]), fields[2])
+    if not nets:
+        raise SystemExit(f"changes: {path} lists no net")
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--nets", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit-pct", type=float, default=10.0)
     args = parser.parse_args()
 
     before = read_list(args.before)
     after = read_list(args.after)
+    nets_before, nets_after = (read_nets(path) for path in args.nets)
 
     rows = []
     counts = {}
@@ -73,6 +87,14 @@ def main():
     print(f"changes: {len(rows)} of {cells} standard-cell instances changed ({share:.2f}%), limit {args.limit_pct:g}%")
     print(f"changes: {physical} physical-only cells (taps, fill, decaps) added, removed or moved, not counted")
     print(f"changes: list written to {out}")
+
+    rewired = sum(1 for name, net in nets_after.items() if name in nets_before and net != nets_before[name])
+    added = sum(1 for name, net in nets_after.items() if name not in nets_before and net[0] > 0)
+    kept = sum(1 for name, net in nets_after.items() if name in nets_before and net == nets_before[name] and net[0] > 0)
+    removed = sum(1 for name in nets_before if name not in nets_after)
+    print(f"changes: {rewired + added} of {len(nets_after)} signal nets with wires that differ from the signed-off ones "
+          f"({rewired} changed, {added} new), {kept} with the same wires, {removed} removed")
+
     failed = False
     if moved_macros:
         print(f"changes: macros changed or moved: {' '.join(moved_macros)}")

@@ -2,9 +2,12 @@
 #
 # Environment: the flow's, plus KIT_ECO_START (results folder of the signed-off
 # variant), KIT_DIR (banned cells and raised rules from eco/banned_cells.py and
-# scripts/kit_capacitance.py), KIT_ECO_SETUP_MARGIN and KIT_ECO_HOLD_MARGIN (ps).
+# scripts/kit_capacitance.py) and KIT_ECO_SETUP_MARGIN (ps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source $flow_dir/hold_repair.tcl
+source $flow_dir/eco_route.tcl
 
 set start_dir $::env(KIT_ECO_START)
 set kit_dir $::env(KIT_DIR)
@@ -32,9 +35,10 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 # Raised extraction of the signed-off layout, at both corners
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $kit_dir/start.spef
+set start_spef $::env(RESULTS_DIR)/kit_eco_start.spef
+write_spef $start_spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $kit_dir/start.spef
+  read_spef -corner $corner $start_spef
 }
 
 puts "kit_eco: signed-off layout at the raised capacitance"
@@ -46,7 +50,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [eco_instance_state $inst]
 }
 
 remove_fillers
@@ -55,9 +59,10 @@ remove_fillers
 #
 # An SLVT sequential cell is swapped for its LVT twin in place. A banned
 # gate is split in two: the main gate keeps the instance's name and origin,
-# and a helper gate beside it feeds the main gate's last input (net @). Each
-# option keeps some inputs on the main gate, so they see one stage as before.
-# We take the option that keeps the input with the least setup slack there.
+# and a second gate beside it drives the main gate's input named by @ in the
+# table below (B of AOI21 and OAI21, A of NOR3 and NOR2). Each option keeps
+# some inputs on the main gate, so they see one stage as before. We take
+# the option that keeps the input with the least setup slack there.
 set options {
   AOI211 {
     {{A1 A2} AOI21x1 {A1 A1 A2 A2 B @ Y Y} OR2x2 {A B B C Y @}}
@@ -99,7 +104,7 @@ proc kit_connect {inst pins nets} {
 
 set swapped 0
 set split 0
-set helper_index 0
+set second_index 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni $banned} continue
@@ -143,23 +148,23 @@ foreach inst [$block getInsts] {
       set choice $option
     }
   }
-  lassign $choice direct main_cell main_pins helper_cell helper_pins
+  lassign $choice direct main_cell main_pins second_cell second_pins
 
   set location [$inst getLocation]
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
 
-  incr helper_index
-  dict set nets @ [odb::dbNet_create $block "kit_eco_net_$helper_index"]
+  incr second_index
+  dict set nets @ [odb::dbNet_create $block "kit_eco_net_$second_index"]
   set main [odb::dbInst_create $block [kit_master ${main_cell}_ASAP7_75t_$flavour] $name]
-  set helper [odb::dbInst_create $block [kit_master ${helper_cell}_ASAP7_75t_$flavour] "kit_eco_$helper_index"]
-  foreach new [list $main $helper] {
+  set second [odb::dbInst_create $block [kit_master ${second_cell}_ASAP7_75t_$flavour] "kit_eco_$second_index"]
+  foreach new [list $main $second] {
     $new setOrient $orient
     $new setLocation {*}$location
     $new setPlacementStatus PLACED
   }
   kit_connect $main $main_pins $nets
-  kit_connect $helper $helper_pins $nets
+  kit_connect $second $second_pins $nets
   incr split
 }
 global_connect
@@ -193,34 +198,89 @@ proc legalize_new_cells {before} {
 
 legalize_new_cells $before
 
-# 3. Repair at the raised capacitance, on the global route
+# 3. Repair at the raised capacitance
 #
-# The extraction above no longer fits the nets that the split rewired, and
-# timing from it missed 66 endpoints on the core reset's buffer tree by up
-# to 37 ps at sign-off (run 13). So every signal net loses its wires, the
-# whole block is routed globally, and repair works on that estimate.
+# A net that the ECO leaves alone is timed on the raised extraction of its
+# signed-off wires. Only the nets that the split rewired or whose pins the
+# legalization moved, and those that repair changes, are timed on a new
+# global route.
+set touched [eco_touched_nets $before]
+
+# The global router leaves out a net that has wires, and the resizer then
+# finds no global route for it once repair changes it (RSZ-0074). So every
+# signal wire goes before the global route. The signed-off global routes
+# are kept, to go back on the nets that the ECO leaves alone.
+set signed_off_guides [eco_save_guides]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco.rpt
 estimate_parasitics -global_routing
 
-puts "kit_eco: after the split, on the global route"
+# The extraction less the touched nets, which it numbers by database id.
+# Reading it replaces the estimates, so the touched nets are left without
+# parasitics. The resizer estimates such a net on the global route when it
+# first looks at it, and repair_design looks at every driver.
+set ids {}
+foreach {name net} $touched {
+  dict set ids "*[$net getId]" 1
+}
+set kept_spef $::env(RESULTS_DIR)/kit_eco_kept.spef
+set input [open $start_spef]
+set output [open $kept_spef w]
+set skip 0
+while {[gets $input line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    set skip [dict exists $ids [lindex $line 1]]
+  }
+  if {!$skip} {
+    puts $output $line
+  } elseif {$line eq "*END"} {
+    set skip 0
+  }
+}
+close $input
+close $output
+
+# A coupling capacitance between a kept net and a pin that the split
+# removed names a pin that no longer exists, and is left out.
+suppress_message STA 1652
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $kept_spef
+}
+unsuppress_message STA 1652
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+puts "kit_eco: after slew repair, [dict size $touched] nets on the global route, the rest extracted"
+report_parasitic_annotation
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(KIT_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(KIT_ECO_HOLD_MARGIN) -verbose
+# Setup, then hold as the flow repairs it: every path at HOLD_SLACK_MARGIN,
+# every path but the scan hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN,
+# then a second buffer where a hop needs one. The flow's procedures keep
+# SETUP_SLACK_MARGIN while they repair hold, so it is set to the ECO's own
+# setup margin, which is lower than the flow's 45 ps.
+set ::env(SETUP_SLACK_MARGIN) $::env(KIT_ECO_SETUP_MARGIN)
+repair_timing_helper -setup
+repair_timing_helper -hold
+repair_functional_hold
+repair_timing_helper -hold
+
+puts "kit_eco: after repair, nets that repair changed on the global route, the rest as before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 global_route -start_incremental
 legalize_new_cells $before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco_repair.rpt
-estimate_parasitics -global_routing
 
-puts "kit_eco: after repair, on the global route"
+estimate_parasitics -global_routing
+puts "kit_eco: after legalization, every net on the global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
@@ -228,31 +288,23 @@ report_check_types -max_slew -max_capacitance -violators
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_instance_state $inst]} {
     incr changed
   }
 }
 puts "kit_eco: $changed instances new, resized or moved"
 
-# 4. Detailed routing of the whole block. Kept wires and fresh guides don't
-# mix here: with the wires of the untouched nets kept, the incremental
-# global route still gave guides for every net, and the detailed router
-# laid a second route over the first (2.3 million violations in its first
-# pass, run 12). So no signal wire is kept.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "kit_eco: nets left unrouted"
-}
-
-# The kit has no diode cell, so antennas are only checked.
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "kit_eco: wrote $::env(RESULTS_DIR)/5_route.odb"
+# 4. Detailed routing, fill and the routed database
+#
+# A net that the ECO left alone gets its signed-off global route back, so
+# the router lays it on the layers of its signed-off wires, whose raised
+# extraction repair timed it on. In run 14 the whole block took a new
+# global route. A net that the ECO did not change there, the SDFHx1 output
+# u_window_store/_0203_ (87 um, 210.6 ps of slew in the signed-off layout),
+# moved its 59 um run from M3 to M5, where extraction gave it 21.4 fF
+# against 16.8 fF by the layers' estimate that repair used: 309.8 ps at
+# sign-off, inside the 20% margin that repair keeps below the 320 ps limit.
+set touched [eco_touched_nets $before 0]
+puts "kit_eco: [dict size $touched] nets changed,\
+  [eco_restore_guides $signed_off_guides $touched] nets given back their signed-off global routes"
+eco_route kit_eco

@@ -5,13 +5,15 @@
 # the flow's own finishing steps make the final database and GDS. Cells that
 # the ECO neither adds nor resizes stay where they are. Only the nets whose
 # pins changed or moved are routed again globally, and every signal net is
-# routed again in detail from its global route.
+# routed again in detail from its global route (see eco_route.tcl).
 #
 # Environment: the flow's, plus ECO_SOURCE (results folder of the routed
-# variant), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent) and ECO_HOLD_MARGIN
-# (ps).
+# variant), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent). Hold is repaired
+# with the flow's margins by class (flow/hold_repair.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_repair.tcl]
 
 set source_dir $::env(ECO_SOURCE)
 foreach name {5_route.odb 5_route.sdc 6_final.spef} {
@@ -41,9 +43,12 @@ set dbu [$block getDbUnitsPerMicron]
 # What each instance was before the ECO
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  dict set before [$inst getName] [eco_instance_state $inst]
 }
 
+# The incremental global route gave every net a new global route in run
+# 12, so the signed-off ones are kept for the nets that the ECO leaves alone.
+set signed_off_guides [eco_save_guides]
 remove_fillers
 global_route -start_incremental
 
@@ -90,14 +95,18 @@ puts "eco: before repair"
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# Hold, at the scan hops' margin of the flow
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold as the flow repairs it: every path at HOLD_SLACK_MARGIN, every path
+# but the scan hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN, then a
+# second buffer where a hop needs one
+repair_timing_helper -hold
+repair_functional_hold
+repair_timing_helper -hold
 
 # 3. Legalize only what is new or resized; everything else is locked.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -109,56 +118,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# 4. Nets whose pins changed or moved lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
+# 4. Nets whose pins changed or moved lose their wires and are routed again
+# globally; every other net gets its signed-off global route back, so that
+# the router lays it on the layers of its signed-off wires. Then every
+# signal net is routed again in detail from its global route.
+set touched [eco_touched_nets $before]
+puts "eco: [dict size $touched] nets to route again globally"
 foreach {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: [eco_restore_guides $signed_off_guides $touched] nets given back their signed-off global routes"
 
-# 5. The other signal nets lose their wires too and keep their guides.
-# A kept wire can end on its own pin's metal away from the pin's access
-# points. A router pass whose window holds that end but not an access point
-# then stops with DRT-1231 (no access point), even on a net the ECO left alone.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-
-# Fill and supplies as the flow's fill step does them
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "eco: wrote $::env(RESULTS_DIR)/5_route.odb"
+eco_route eco

@@ -16,3 +16,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 16-port-registers,060b46f (flow; working build),first closure from placement to GDS with the port registers by their pins,+49.4 ingress at global route / +56.8 ingress final (SS),0.0,met at global route (trial 1: -2.3 FF),0,0,12715,91867 routed,trial 1 placement only missed hold by 2.3 ps on seven port_data inputs; trial 2 with the ingress clock branches met both and went to GDS
 17-mutation-survivors,b370b7f,mutation check and equivalence proofs,n/a,n/a,n/a,n/a,n/a,n/a,n/a,five survivors named; four proved equivalent with SBY; mutant 90 argued
 18-base-record,b370b7f (database of run 16),sign-off of the first closure with --record,+52.8 (SS),0.0,+4.7 (FF),0,0,12715,91867 routed,SIGNOFF PASS (28 passed) and every own check passed; figures recorded
+19-eco-routing,working copy ahead of the release 1.1 commits (separate build; base of run 14),kit-update ECO routing only the nets it changed: three attempts with run 12,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"stopped: kept wires in place made the router work every window of the die; held as fixed wiring they needed a session per part of the die and left violations it may not clear; the ECO keeps the full detailed route and gives untouched nets their signed-off global routes"

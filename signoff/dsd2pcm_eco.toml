@@ -29,12 +29,10 @@ name = "FF"
 rcx = "build/kit/rcx_patterns.rules"
 
 # Pins, outline, ports and the clock tree stay as signed off, and no cell
-# of the start moves but the one below.
+# of the start moves.
 [frozen]
 start = "build/flow/results/asap7/dsd2pcm/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["place11889"]
-reason = "place11889, a buffer that the setup repair of the ECO enlarges from BUFx2 to BUFx3, has no room to grow in place and is moved one site west when legalized"
 
 # At most 10% of the start's standard cells change.
 [[goal]]
