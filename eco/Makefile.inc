@@ -26,12 +26,13 @@ kit-files:
 KIT_ECO_INPUTS := $(addprefix $(KIT_ECO_FROM_DIR)/,6_final.odb 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc \
 		1_synth.sdc clock_period.txt scan_chains.txt) \
 	$(addprefix $(KIT_DIR)/,banned.txt rcx_patterns.rules setRC.tcl) \
-	eco/kit_eco.tcl eco/parasitics.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/config.mk \
+	eco/kit_eco.tcl eco/parasitics.tcl flow/eco_route.tcl flow/route_repair.tcl flow/routing_nets.py flow/hold_repair.tcl flow/config.mk \
 	flow/final_report.tcl eco/banned_cells.py scripts/kit_capacitance.py
 KIT_ECO_SETTINGS := KIT_ECO_FROM=$(KIT_ECO_FROM) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
 	$(foreach name,SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FUNCTIONAL_HOLD_MARGIN \
 		LEGALIZER_REACH FILL_CELLS,$(name)=$($(name))) DONT_USE_CELLS=$(FLOW_DONT_USE)
 KIT_ECO_STAMP := $(KIT_ECO_DIR)/kit_eco.stamp
+KIT_ECO_CHECK := signoff/dsd2pcm_eco.toml -D variant=$(KIT_ECO_VARIANT) -D start=$(KIT_ECO_FROM)
 
 kit-eco: kit-files
 	@sums=$$(sha256sum $(KIT_ECO_INPUTS)) || { echo "kit-eco: an input is missing"; exit 1; }; \
@@ -53,6 +54,8 @@ kit-eco-run:
 	test -s $(KIT_ECO_DIR)/5_route.odb
 	$(KIT_ECO_MAKE) NUM_CORES=$(KIT_ECO_CORES) do-finish do-gds
 	test -s $(KIT_ECO_DIR)/6_final.gds
+	mkdir -p build/signoff
+	$(call route_fix,$(KIT_ECO_MAKE) NUM_CORES=$(KIT_ECO_CORES),$(KIT_ECO_DIR),$(KIT_ECO_CHECK),build/signoff/routing_$(KIT_ECO_VARIANT))
 	echo "$(KIT_ECO_CHECKSUM)" > $(KIT_ECO_STAMP)
 
 # Changed instances and nets whose wires changed, against the signed-off database
