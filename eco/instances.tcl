@@ -2,6 +2,8 @@
 # Environment: DB (the database), OUT (instances: name, cell, x, y (um),
 # orientation, kind), NETS (signal nets: name, shape count, shape checksum)
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco_route.tcl]
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,29 +26,15 @@ puts "instances: [llength [$block getInsts]] written to $::env(OUT)"
 # The checksum is taken over the sorted shapes, so two databases agree on a
 # net exactly when its wires lie on the same layers and coordinates.
 set file [open $::env(NETS) w]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   set shapes {}
   if {$wire ne "NULL"} {
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lappend shapes "[$via getName] [$shape getViaXY]"
-        } else {
-          lappend shapes "[[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-        }
-      }
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape kind object
+      lappend shapes [join [list [$object getName] {*}[lrange $shape 2 end]]]
     }
   }
   puts $file [join [list [$net getName] [llength $shapes] [zlib crc32 [join [lsort $shapes] "\n"]]] "\t"]

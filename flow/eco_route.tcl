@@ -35,6 +35,32 @@ proc eco_touched_nets {before {unrouted 1}} {
   return $touched
 }
 
+# Shapes of a routed wire: {via VIA X Y} for each via, {wire LAYER X1 Y1
+# X2 Y2} for each segment, in database units
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [$path_shape cget -layer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # Global routes of signal nets, to give back to the nets that an ECO leaves
 # alone after it has routed the block globally afresh
 proc eco_save_guides {} {

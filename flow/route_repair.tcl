@@ -43,8 +43,6 @@ set guides [eco_save_guides]
 # as fixed, with its wires copied into special wiring and its guides gone.
 proc hold_wires {route} {
   set held {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $route [$net getName]]} continue
     set wire [$net getWire]
@@ -54,22 +52,10 @@ proc hold_wires {route} {
     if {$wire eq "NULL"} continue
 
     set special [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-        } else {
-          odb::dbSBox_create $special [$path_shape cget -layer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
+    # A via's box is made from the via and its place, a segment's from its
+    # layer and corners.
+    foreach shape [eco_wire_shapes $wire] {
+      odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
     }
     $wire detach
   }
