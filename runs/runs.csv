@@ -16,4 +16,7 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 16-port-registers,060b46f (flow; working build),first closure from placement to GDS with the port registers by their pins,+49.4 ingress at global route / +56.8 ingress final (SS),0.0,met at global route (trial 1: -2.3 FF),0,0,12715,91867 routed,trial 1 placement only missed hold by 2.3 ps on seven port_data inputs; trial 2 with the ingress clock branches met both and went to GDS
 17-mutation-survivors,b370b7f,mutation check and equivalence proofs,n/a,n/a,n/a,n/a,n/a,n/a,n/a,five survivors named; four proved equivalent with SBY; mutant 90 argued
 18-base-record,b370b7f (database of run 16),sign-off of the first closure with --record,+52.8 (SS),0.0,+4.7 (FF),0,0,12715,91867 routed,SIGNOFF PASS (28 passed) and every own check passed; figures recorded
-19-eco-routing,working copy ahead of the release 1.1 commits (separate build; base of run 14),kit-update ECO routing only the nets it changed: three attempts with run 12,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"stopped: kept wires in place made the router work every window of the die; held as fixed wiring they needed a session per part of the die and left violations it may not clear; the ECO keeps the full detailed route and gives untouched nets their signed-off global routes"
+19-eco-routing,working copy ahead of the release 1.1 commits (separate build; base of run 14),kit-update ECO routing only the nets it changed: three attempts with run 12,n/a,n/a,n/a,n/a,n/a,n/a,n/a,stopped: kept wires in place made the router work every window of the die; held as fixed wiring they needed a session per part of the die and left violations it may not clear; the ECO keeps the full detailed route and gives untouched nets their signed-off global routes
+20-kit-eco,0f46c61 (database of run 16),"kit-update ECO on the first closure of run 16, to GDS",+28.7 after repair on the mixed parasitics (SS),n/a,+10.4 after repair (FF),n/a,0 by the router (1 found by sign-off),12812,93411 placed,"1308 gates split, 89 hold buffers by class, 87542 untouched nets on their signed-off global routes; 46606 nets keep identical wires; detailed route 51 min at 44.4 GB; finished by hand after an edit of the running script"
+21-eco-record,0f46c61 then ca41a34 (database of run 20),sign-off of the kit-update ECO with --record,+25.7 (SS),0.0,+10.5 (FF),0,1 then 0,12812,93411 placed,"first attempt failed routing and drc on one M3 corner spacing; its two nets routed again with all other wires held; second attempt SIGNOFF PASS (29 passed), every own check passed, figures recorded"
+22-closure-eco,0f46c61 (database of run 16),make eco on the signed-off first closure to GDS,+53.6 (SS),0.0,+10.4 (FF),n/a,0 (routing check),n/a,n/a,"6 slew and 219 hold buffers at the flow margins, 445 nets routed again globally, detailed route 43 min at 43.4 GB; routing and closure checks passed, rest of sign-off not run"

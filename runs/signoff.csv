@@ -16,19 +16,19 @@ dsd2pcm,synth_cells,93977
 dsd2pcm,timed_endpoints,58764
 dsd2pcm,wire_length_um,640139
 dsd2pcm_eco,bench_instant_cycles,2223
-dsd2pcm_eco,cell_area_um2,12737.9
-dsd2pcm_eco,changed_cells_pct,2.89079
+dsd2pcm_eco,cell_area_um2,12812.5
+dsd2pcm_eco,changed_cells_pct,3.11755
 dsd2pcm_eco,core_area_um2,52970.9
 dsd2pcm_eco,core_aspect,1.5
 dsd2pcm_eco,die_area_um2,55019.1
 dsd2pcm_eco,excepted_endpoints,144
 dsd2pcm_eco,exceptions,8
-dsd2pcm_eco,hold_slack_ns,0.004128
+dsd2pcm_eco,hold_slack_ns,0.010461
 dsd2pcm_eco,instants_per_second,494876
 dsd2pcm_eco,max_delays_ns,55.198
 dsd2pcm_eco,period_ns,0.909
-dsd2pcm_eco,power_mw,80.607
-dsd2pcm_eco,setup_slack_ns,0.0246
+dsd2pcm_eco,power_mw,81.0342
+dsd2pcm_eco,setup_slack_ns,0.025724
 dsd2pcm_eco,synth_cells,93977
 dsd2pcm_eco,timed_endpoints,58764
-dsd2pcm_eco,wire_length_um,640895
+dsd2pcm_eco,wire_length_um,641391
