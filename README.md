@@ -34,10 +34,10 @@ Since release 1.0 the flow places the stream port registers by their pins, so th
 
 RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). One change came after it, with its reason from the kit-update forecast: each lane keeps eight copies of its byte index (commit 46567a2). No later work changed the RTL.
 
-Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Hand-off views of both configurations (`make handoff`) and the integration notes (doc/integration.rst), as of release 1.0. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
+Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Hand-off views of both configurations (`make handoff`); the integration notes (doc/integration.rst) give the figures of runs 18 and 21. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
 Open:
-- Release 1.1 is not declared: it needs one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone through both configurations, `make handoff` on that run's databases, and the integration notes brought to that run (they still give run 10's and run 14's figures). `make handoff` was tried on the databases of runs 18 and 21 in the working build and completed the views of both configurations (11 for `base`, 12 for `kit_eco`); those views are not the release's.
+- Release 1.1 is not declared: it needs one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone through both configurations, `make handoff` on that run's databases, and the integration notes brought to that run (they give the figures of runs 18 and 21). `make handoff` was tried on the databases of runs 18 and 21 in the working build and completed the views of both configurations (11 for `base`, 12 for `kit_eco`); those views are not the release's.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Run 20's ECO stage was finished by hand after its script was edited during the run (runs/20-kit-eco.rst); the route repair and its re-finish of run 21 were also run by hand, by the commands that `make kit-eco` now calls. The release run is the first to run the stage whole.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved; the proofs of mutants 3 and 94 rest on an assumption on `instant_done` and on resets of two cycles or more (runs/17-mutation-survivors.rst). Sign-off's own mutation check still counts all five as survivors.
