@@ -81,3 +81,17 @@ Every own check passed and sign-off passed, with the figures recorded in runs/si
 The ECO's worst setup path is the ingress, as in run 14: the port registers stand by their pins, but hold repair at the flow's 15 ps functional margin put 32 more hold buffers on the stream inputs than the first closure has, and hold repair keeps only the ECO's 20 ps setup margin. The worst slew is now inside the 20% margin that repair keeps. At TT clk reaches its registers at 262.9 to 325.6 ps and at FF at 211.5 to 272.9 ps. sign-off's routing check took 1,269 s on 8 cores here.
 
 Pictures of the ECO's final database, from the flow's own images: ``21-eco-record-routing.png`` (routing) and ``21-eco-record-congestion.png`` (congestion heat map).
+
+The stage by make
+-----------------
+
+After the record, the committed stage (the ``route_fix`` call of ``eco/Makefile.inc`` and ``flow/Makefile.inc``, through ``make --eval``) ran once end to end on a copy of run 20's database before repair, as the variant ``rftest`` (19:52 to 20:20)::
+
+   SIGNOFF FAIL dsd2pcm_eco (not signed off): 0 passed; failed: routing; ...
+   routing_nets: g_lane\[2\].u_lane/net9683 (Corner Spacing/M3)
+   routing_nets: g_lane\[2\].u_lane/net9686 (Corner Spacing/M3)
+   route_repair: routing took 0 min, 0 violations left by the router's count
+   SIGNOFF PARTIAL dsd2pcm_eco (not signed off): 1 passed; ...
+   route_fix: no routing violation
+
+28 minutes in all: two routing checks of about 8 minutes each on 8 cores, the repair session and one finish.

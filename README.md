@@ -39,7 +39,7 @@ Closed: specification, interface and design review table; table generator; full-
 Open:
 - Release 1.1 is not declared: it needs one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone through both configurations, `make handoff` on that run's databases, and the integration notes brought to that run (they give the figures of runs 18 and 21). `make handoff` was tried on the databases of runs 18 and 21 in the working build and completed the views of both configurations (11 for `base`, 12 for `kit_eco`); those views are not the release's.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
-- Run 20's ECO stage was finished by hand after its script was edited during the run (runs/20-kit-eco.rst); the route repair and its re-finish of run 21 were also run by hand, by the commands that `make kit-eco` now calls. The release run is the first to run the stage whole.
+- Run 20's ECO stage was finished by hand after its script was edited during the run (runs/20-kit-eco.rst), and the route repair of run 21 was run by hand with the commands that `make kit-eco` now calls; the committed repair stage then ran end to end through make on a copy of run 20's database (runs/21-eco-record.rst). The release run is the first to run `make kit-eco` whole.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved; the proofs of mutants 3 and 94 rest on an assumption on `instant_done` and on resets of two cycles or more (runs/17-mutation-survivors.rst). Sign-off's own mutation check still counts all five as survivors.
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
 - The clock tree of run 16 is later and wider than run 10's (342.1 to 433.9 ps at SS, skew 91.8 ps, against 322.3 to 388.4 ps and 66.1 ps): one gated group, `u_time_base/g_stream[2].mask`, comes in about 50 ps after the mean, and the tree step balances only early groups. At the raised capacitance the ECO's latest register is at 439.7 ps, 10.3 ps inside the 450 ps limit.
