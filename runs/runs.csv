@@ -20,3 +20,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 20-kit-eco,0f46c61 (database of run 16),"kit-update ECO on the first closure of run 16, to GDS",+28.7 after repair on the mixed parasitics (SS),n/a,+10.4 after repair (FF),n/a,0 by the router (1 found by sign-off),12812,93411 placed,"1308 gates split, 89 hold buffers by class, 87542 untouched nets on their signed-off global routes; 46606 nets keep identical wires; detailed route 51 min at 44.4 GB; finished by hand after an edit of the running script"
 21-eco-record,0f46c61 then ca41a34 (database of run 20),sign-off of the kit-update ECO with --record,+25.7 (SS),0.0,+10.5 (FF),0,1 then 0,12812,93411 placed,"first attempt failed routing and drc on one M3 corner spacing; its two nets routed again with all other wires held; second attempt SIGNOFF PASS (29 passed), every own check passed, figures recorded"
 22-closure-eco,0f46c61 (database of run 16),make eco on the signed-off first closure to GDS,+53.6 (SS),0.0,+10.4 (FF),n/a,0 (routing check),n/a,n/a,"6 slew and 219 hold buffers at the flow margins, 445 nets routed again globally, detailed route 43 min at 43.4 GB; routing and closure checks passed, rest of sign-off not run"
+23-release,ae4d685 (fresh clone with an empty build folder),make signoff with the release bars from synthesis through both configurations,base +52.8 / kit_eco +25.7 (SS),0.0,base +4.7 / kit_eco +10.5 (FF),0,0 (one M3 corner spacing in the ECO found by the routing check and repaired by its stage),base 12715 / kit_eco 12813,91867 / 93411 placed,"SIGNOFF PASS with --release for both (29 and 30 passed), every own check passed, every figure equal to the record of runs 18 and 21; first closure byte for byte run 16's; ingress +49.4 ps at global route; 4 h 21 min; release 1.1"

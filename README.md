@@ -4,18 +4,18 @@ dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter for ASAP7 at 1.1 GHz.
 
 ![routed dsd2pcm, first closure with the port registers by their pins](runs/16-port-registers-routing.png)
 
-The picture is the routed first closure of run 16: the eight macros in facing pairs along the north edge (window SRAMs W0 to W3, then table SRAMs T0 to T3), the logic band below them, the stream pins at the middle of the west edge and the lower east edge.
+The picture is the routed first closure of run 16, whose final database run 23 rebuilt byte for byte: the eight macros in facing pairs along the north edge (window SRAMs W0 to W3, then table SRAMs T0 to T3), the logic band below them, the stream pins at the middle of the west edge and the lower east edge.
 
 ## Targets and results
 
 The block exists in two configurations. The first closure is the flow's own result (variant `base`). The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO).
 
-Since release 1.0 the flow places the stream port registers by their pins, so the first closure was built again (run 16, flow of commit 060b46f) and signed off with its figures recorded (run 18, commit b370b7f). The kit-update ECO ran on that database with the ECO of commit 0f46c61 and the route repair of commit ca41a34 (runs 20 and 21) and was signed off with its figures recorded (run 21, commit ca41a34). Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
+The figures below are release 1.1's: run 23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit ae4d685 with an empty build folder, which built both configurations and gave SIGNOFF PASS with the release bars for each (runs/23-release.rst). Every figure it measured equals the record that runs 18 (first closure, commit b370b7f) and 21 (kit-update ECO, commit ca41a34) wrote to runs/signoff.csv. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
 
-| Target | Specification | First closure (run 18) | Kit-update ECO (run 21) |
+| Target | Specification | First closure (run 23) | Kit-update ECO (run 23) |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 909 ps, setup and hold met in both modes at SS, TT and FF | setup +52.8 ps at SS, hold +4.7 ps at FF | setup +25.7 ps at SS, hold +10.5 ps at FF, at the raised capacitance |
-| Port registers | within 20 um of their pins | 4.3 to 15.3 um, median 9.3 um (all 133 stream ports) | 4.3 to 15.3 um, median 9.3 um |
+| Port registers | within 20 um of their pins | 4.3 to 15.3 um, median 9.3 um (all 133 stream ports; by port in the integration notes, section Pins) | 4.3 to 15.3 um, median 9.3 um |
 | Ingress | 292 ps from pin to capture register | setup +56.8 ps at SS | setup +25.7 ps at SS (its worst path, `s_axis_tdata[57]`) |
 | `m_axis_tready` | 472 ps from pin | 378.2 ps used at SS | 418.3 ps used at SS |
 | Instants per second | at least 352,800 | 494,876 (instant_cycles 2,223) | 494,876 |
@@ -28,23 +28,22 @@ Since release 1.0 the flow places the stream port registers by their pins, so th
 | Banned cells (kit update) | none after the ECO | counted by the census, at most 8% | 0 |
 | Changed cells (ECO) | at most 10%, no macro or pin moved |  | 2,864 of 91,867 (3.12%), no cell of the first closure moved |
 | Size | about 92,000 cells (corrected from 50,000) | 93,977 synthesized, 91,867 routed | 93,411 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) in `make signoff-checks` with `--record`, run 18 | SIGNOFF PASS (29 passed) in `make signoff-checks` with `--record`, run 21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed), run 23; recorded by run 18 | SIGNOFF PASS with the release bars (30 passed), run 23; recorded by run 21 |
 
 ## State
 
 RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). One change came after it, with its reason from the kit-update forecast: each lane keeps eight copies of its byte index (commit 46567a2). No later work changed the RTL.
 
-Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Hand-off views of both configurations (`make handoff`); the integration notes (doc/integration.rst) give the figures of runs 18 and 21. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
+Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Release 1.1 (run 23): one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, through both configurations, SIGNOFF PASS for both with every own check passing; its first closure is byte for byte run 16's, routed on the figures judged at run 16's global route (no overflow, ingress +49.4 ps against run 10's +38.5 ps, the same on run 23's own global-route database), and `make kit-eco` ran whole in it for the first time, its routing check finding and its repair stage clearing one M3 corner spacing with no step by hand. Hand-off views of both configurations (`make handoff`, run 23); the integration notes (doc/integration.rst) give the figures of run 23, with the pin-to-register distances by port. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
 Open:
-- Release 1.1 is not declared: it needs one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone through both configurations, `make handoff` on that run's databases, and the integration notes brought to that run (they give the figures of runs 18 and 21). `make handoff` was tried on the databases of runs 18 and 21 in the working build and completed the views of both configurations (11 for `base`, 12 for `kit_eco`); those views are not the release's.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
-- Run 20's ECO stage was finished by hand after its script was edited during the run (runs/20-kit-eco.rst), and the route repair of run 21 was run by hand with the commands that `make kit-eco` now calls; the committed repair stage then ran end to end through make on a copy of run 20's database (runs/21-eco-record.rst). The release run is the first to run `make kit-eco` whole.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved; the proofs of mutants 3 and 94 rest on an assumption on `instant_done` and on resets of two cycles or more (runs/17-mutation-survivors.rst). Sign-off's own mutation check still counts all five as survivors.
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
 - The clock tree of run 16 is later and wider than run 10's (342.1 to 433.9 ps at SS, skew 91.8 ps, against 322.3 to 388.4 ps and 66.1 ps): one gated group, `u_time_base/g_stream[2].mask`, comes in about 50 ps after the mean, and the tree step balances only early groups. At the raised capacitance the ECO's latest register is at 439.7 ps, 10.3 ps inside the 450 ps limit.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
 - Cross-leaf scan hops carry one or two hold buffers each; a margin between 5 and 15 ps for them was not tried.
+- The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
 
 ## Tools
 
@@ -60,7 +59,7 @@ It regenerates the tables and compares them, runs the four-state simulation, run
 
     make signoff
 
-It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow), then runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10) and 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
+It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow), then runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
 
 Beside it:
 - `make kit-forecast` times the routed database with the kit's extraction rules and with M2 to M7 capacitance raised by 10%, derived from the kit by `scripts/kit_capacitance.py`.
@@ -76,7 +75,9 @@ It builds, for `base` and `kit_eco` under build/handoff/VARIANT: the GDS, a LEF 
 
 ## Releases
 
-Release 1.1 is not declared yet (see State). Both its configurations are signed off and recorded (runs 18 and 21); the changes since 1.0 are the stream port registers by their pins with the ingress clock branches, the port-register layout check, the kit-update ECO that keeps the untouched nets' signed-off global routes and repairs hold by class, the scripted repair of router violations after the ECOs, content-based reruns of `make kit-eco`, the four-state simulation of the final netlists, the equivalence proofs of the mutation survivors and the flow's default of 12 threads.
+Release 1.1 of dsd2pcm is commit ae4d685, both configurations. In run 23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 20:37 on 2026-12-27 to 00:58 on 2026-12-28 at the default thread counts (runs/23-release.rst). `make handoff` then built the views of both configurations from that run's databases. Later commits change only documents and run records.
+
+Changes since 1.0: the stream port registers are placed by their pins (4.3 to 15.3 um, against 24.6 to 127.2 um in 1.0), the ingress ones on clock branches of their own, with a layout check of their distance; the kit-update ECO keeps the untouched nets' signed-off global routes and repairs hold with the flow's margins by class (worst slew 256.9 ps against 309.8 ps, hold +10.5 ps against +4.1 ps at FF, 48,216 nets routed again against 53,922); router violations found by sign-off's routing check after an ECO are repaired by a scripted stage; `make kit-eco` reruns on the content of its inputs; the four-state simulation runs on each final netlist too; four mutation survivors are proved equivalent at the block's ports; the flow's default is 12 threads.
 
 Release 1.0 of dsd2pcm is commit e8f1bdc, both configurations, and stays buildable from that commit (`git checkout e8f1bdc && make signoff`). In run 15, `make signoff SIGNOFF_FLAGS=--release` at that commit gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing (runs/15-release-bars.rst). The flow and ECO stages it judged were built by runs 11 and 14 in the same clone from the same inputs. Later commits change only documents and run records.
 
