@@ -285,7 +285,7 @@ Hand-off views
 
 The abstract blocks every layer from M1 to M9 over the whole block, pins and supply straps included (``write_abstract_lef -bloat_occupied_layers``), so chip wiring must not cross the block. A router that refuses pins under a blockage needs an abstract with cut-outs, which the flow does not write.
 
-The kit has one set of extraction rules for every corner, so the SPEF files of the three corners come from the same extraction. The Liberty models describe the functional mode only, with ``scan_en`` held at 0. Shift timing at the chip level is taken from the netlist, the SPEF and the ``shift`` SDC. In run 23 the two parts of ``make handoff`` (``make handoff-variant`` for ``base`` and for ``kit_eco``) built every view of both configurations from that run's databases, in 15 and 8 minutes, and the check of the views against each database passed. The figures in these notes come from the sign-off runs, not from the hand-off views.
+The kit has one set of extraction rules for every corner, so the SPEF files of the three corners come from the same extraction. The Liberty models describe the functional mode only, with ``scan_en`` held at 0. Shift timing at the chip level is taken from the netlist, the SPEF and the ``shift`` SDC. In run 23 the two parts of ``make handoff`` (``make handoff-variant`` for ``base`` and for ``kit_eco``) built every view of both configurations from that run's databases, in 15 and 8 minutes, and ``make handoff`` as a whole then built them again in 15 minutes; each time the check of the views against each database passed. The figures in these notes come from the sign-off runs, not from the hand-off views.
 
 Kit-update ECO
 --------------

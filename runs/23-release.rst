@@ -179,6 +179,8 @@ Hand-off
    handoff check: 11 views of base complete
    handoff check: 12 views of kit_eco complete
 
+``make handoff`` itself then ran once more in the same clone, from 01:06 to 01:21 beside a CI dry run, emptied each variant's hand-off folder, built both sets of views again from the same databases and passed the same two checks. The views are not committed; ``make handoff`` rebuilds them.
+
 Pictures
 --------
 
