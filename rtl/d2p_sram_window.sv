@@ -2,6 +2,7 @@
 module d2p_sram_window (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -10,14 +11,25 @@ module d2p_sram_window (
 );
 
   logic [255:0] macro_data;
+  logic         macro_clk;
   logic         reading;
+
+  // The macro draws its clock power on every edge, enabled or not, so it
+  // is clocked only in the cycles that it is enabled.
+  d2p_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
 
   fakeram7_256x256 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write_enable),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable)
   );
 

@@ -4,6 +4,7 @@
 module d2p_table_store (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic [9:0]   write_address,
@@ -81,6 +82,7 @@ module d2p_table_store (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     d2p_sram_table u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),

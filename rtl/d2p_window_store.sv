@@ -148,6 +148,7 @@ module d2p_window_store #(
     d2p_sram_window u_sram (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .chip_enable  (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),

@@ -238,6 +238,7 @@ module dsd2pcm #(
   d2p_table_store u_table_store (
     .clk           (clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .write_valid   (table_write),
     .write_address (table_write_address),
     .write_data    (table_write_data),
