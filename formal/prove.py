@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-# Equivalence proofs of mutants that no bench run can catch
+# Equivalence proofs of mutants that no bench run can catch, and of what one of them assumes
 
 import argparse
 import concurrent.futures
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -17,6 +18,13 @@ class Mutation:
     def __init__(self, source, module, original, mutated):
         self.source = source
         self.module = module
+        self.original = original
+        self.mutated = mutated
+
+
+class Property:
+    def __init__(self, source, original=None, mutated=None):
+        self.source = source
         self.original = original
         self.mutated = mutated
 
@@ -51,6 +59,8 @@ PROOFS = {
         "      valid_a <= 1'b0;\n",
         "      valid_a <= 1'b1;\n",
     ),
+    # instant_done comes once per instant after the time-base update, which the time-base proof assumes
+    "instant_done_once": Property("rtl/d2p_egress.sv"),
 }
 
 
@@ -66,16 +76,34 @@ def write_mutant(mutation, path):
     path.write_text(text)
 
 
-def prove(name, mutation, out):
+def write_changed_rtl(change, folder):
+    text = (ROOT / change.source).read_text()
+    if text.count(change.original) != 1:
+        raise RuntimeError(f"{change.source}: the text to change is found {text.count(change.original)} times")
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(ROOT / "rtl", folder)
+    (folder / pathlib.Path(change.source).name).write_text(text.replace(change.original, change.mutated))
+
+
+def prove(name, proof, out):
     work = out / name
     work.mkdir(parents=True, exist_ok=True)
-    mutant = work / "mutant.sv"
+    environment = dict(os.environ)
     try:
-        write_mutant(mutation, mutant)
+        if isinstance(proof, Mutation):
+            mutant = work / "mutant.sv"
+            write_mutant(proof, mutant)
+            environment["FORMAL_MUTANT"] = str(mutant)
+        elif proof.original is None:
+            environment["FORMAL_RTL"] = str(ROOT / "rtl")
+        else:
+            # A property proof on a changed copy of the RTL, to see it fail
+            write_changed_rtl(proof, work / "rtl")
+            environment["FORMAL_RTL"] = str(work / "rtl")
     except (OSError, RuntimeError) as error:
         return name, "ERROR", str(error)
 
-    environment = dict(os.environ, FORMAL_MUTANT=str(mutant))
     command = ["sby", "-f", "-d", str(work / "sby"), f"{name}.sby"]
     try:
         with open(work / "sby.log", "w") as log:
@@ -92,12 +120,15 @@ def prove(name, mutation, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove mutants equivalent to the RTL at their block's ports.")
+    parser = argparse.ArgumentParser(description="Prove mutants equivalent to the RTL at their block's ports, "
+                                                 "and the properties that those proofs assume.")
     parser.add_argument("proofs", nargs="*", help="proofs to run (default: all)")
     parser.add_argument("--out", default=str(ROOT / "build" / "formal"), help="work folder")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="proofs run at the same time")
     parser.add_argument("--mutation", nargs=2, metavar=("ORIGINAL", "MUTATED"),
-                        help="replace the one proof's mutation by another line of the same RTL file")
+                        help="replace the one proof's mutation by another line of the same RTL file, or change "
+                             "that line in a copy of the RTL for a property proof")
+    parser.add_argument("--source", help="RTL file that --mutation changes for a property proof")
     args = parser.parse_args()
 
     names = args.proofs or list(PROOFS)
@@ -105,16 +136,24 @@ def main():
         if name not in PROOFS:
             parser.error(f"unknown proof {name}")
 
-    mutations = {name: PROOFS[name] for name in names}
+    proofs = {name: PROOFS[name] for name in names}
+    if args.source and not args.mutation:
+        parser.error("--source needs --mutation")
     if args.mutation:
         if len(names) != 1:
             parser.error("--mutation needs exactly one proof")
         base = PROOFS[names[0]]
-        mutations[names[0]] = Mutation(base.source, base.module, args.mutation[0] + "\n", args.mutation[1] + "\n")
+        original, mutated = args.mutation[0] + "\n", args.mutation[1] + "\n"
+        if isinstance(base, Mutation):
+            if args.source:
+                parser.error("--source applies only to a property proof")
+            proofs[names[0]] = Mutation(base.source, base.module, original, mutated)
+        else:
+            proofs[names[0]] = Property(args.source or base.source, original, mutated)
 
     out = pathlib.Path(args.out).resolve()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda name: prove(name, mutations[name], out), names))
+        results = list(pool.map(lambda name: prove(name, proofs[name], out), names))
 
     failed = 0
     for name, status, detail in results:

@@ -83,6 +83,7 @@ module time_base_last_time (
 
   // In the block the egress ends an instant with the last sample pair of its last pass, which the
   // sequencer starts only after the update, so instant_done comes once per instant and after it.
+  // The proof instant_done_once shows this on the time base, sequencer, interpolator and egress.
   always_ff @(posedge clk) begin
     if (reset) begin
       updated <= 1'b0;
