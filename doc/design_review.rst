@@ -78,3 +78,21 @@ Second review
      - moderate
      - The interface requires the network engine to send a flush packet after every core reset, after ending any interrupted packet.
      - ``core_reset`` and ``ingress_reset``, which send the flush packet and check the configuration that follows it.
+
+Power recovery
+--------------
+
+After release 1.1 the RTL was read again against sign-off's power figure, split by group on the sign-off workload (``make power-groups``). Each row names the report that gave the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Every SRAM is clocked in every cycle, and the kit's SRAM views charge 1.345 pJ on each clock edge whether ``ce_in`` is high or not. The eight clock pins draw 23.7 mW of release 1.1's 80.5 mW, while the workload enables the window SRAMs in 4.8% of cycles and the table SRAMs in 53% (power by group of run 23, first closure).
+     - moderate
+     - Each SRAM wrapper puts a clock gate ahead of its macro, enabled by the macro's chip enable. The gate never opens in reset, and the macro keeps its last read data while its clock is stopped.
+     - The twelve bench runs with the released testbench, coverage, the mutation check, ``make formal``, and the power by group of the next sign-off run.

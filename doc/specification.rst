@@ -239,7 +239,7 @@ Media to core crossing. The media domain registers ``media_time`` and raises an 
 
 Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. A reset does not clear the SRAMs.
 
-Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, each stream's staged rate, mask and stamp, the write staging register and each entry of the egress FIFO, 75 gates in all.
+Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, each stream's staged rate, mask and stamp, the write staging register and each entry of the egress FIFO, 75 gates in all. Each SRAM has a gate of its own in its wrapper, enabled by the macro's ``ce_in``, so that it sees a clock edge only in the cycles in which it is read or written. The kit's SRAM views charge the same energy on every clock edge whether the macro is enabled or not, and on the sustained workload the window SRAMs are enabled in 4.8% of cycles and the table SRAMs in 53%. These gates never open in reset, since the macros have no reset. A macro keeps its last read data while its clock is stopped, where the kit's model makes it unknown on an edge with ``ce_in`` low, and no reader uses the data outside the cycle after a read.
 
 Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched by location after placement. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
 
@@ -305,9 +305,11 @@ Flip-flops and clock cells are LVT. SLVT comes in only through timing repair, an
 RTL freeze
 ----------
 
-The RTL is frozen at commit 34a3242, the last commit that changed ``rtl/``. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lay in the flow and the layout, and were closed there (run 10). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit 34a3242. The first full pass (run 06) took that RTL from synthesis to GDS and through the whole sign-off, and asked for no RTL change: timing at global route met both corners with propagated clocks, and the failures of the sign-off run lay in the flow and the layout, and were closed there (run 10). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 One change followed, in commit 46567a2. Timed with the kit update's 10% higher wire capacitance, run 06's database failed setup at SS by 12.7 ps on lane 6's stage A, where the byte index reaches the 32:1 chunk select's 256 mux inputs through two buffer levels (run 09). Each lane now keeps eight copies of the byte index, each counting on its own and selecting two bits of the chunk, so that synthesis keeps them apart. The function is unchanged, and the RTL bench, the four-state simulation, coverage and the mutation check pass on the changed RTL. Synthesis grows from 91,821 to 93,977 cells. The outline stays as fixed at freeze.
+
+A second change gives each SRAM a clock gate of its own (commit afad256, section Clocks, resets and modes). Sign-off's power figure of release 1.1, split by group on its own workload (``make power-groups``), put 23.7 mW of 80.5 mW on the SRAM clock pins, since the kit's SRAM views charge every clock edge, enabled or not. The function is unchanged: the twelve bench runs pass on the changed RTL, with the testbench as released, and so do coverage (99.5% of lines, 99.2% of branches), the mutation check (29 of 30 caught over all modules, 17 of 20 in the control logic) and ``make formal``. Synthesis grows from 93,977 to 94,001 cells. The outline stays as fixed at freeze.
 
 Kit-update ECO
 --------------
