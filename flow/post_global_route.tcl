@@ -12,4 +12,8 @@ detailed_placement -max_displacement $::env(LEGALIZER_REACH)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
 estimate_parasitics -global_routing
+
+# SLVT to LVT and smaller cells where setup keeps its margin
+source [file join [file dirname [info script]] power_recovery.tcl]
+
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -39,3 +39,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 figure = "changed_cells_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 10.0
+
+# Power and area recovery after release 1.1 (81.034 mW, 12,812.5 um2):
+# power at least 5% lower, no more standard-cell area
+[[goal]]
+figure = "power_mw"
+max = 77.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12812.5
