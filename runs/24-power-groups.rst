@@ -38,32 +38,32 @@ Both configurations add up to sign-off's ``power_mw`` exactly (80.535 and 81.034
      - 2.417
    * - Combinational logic
      - lanes
-     - 5.623
-     - 5.816
+     - 4.485
+     - 4.647
    * -
      - table store
-     - 1.246
-     - 1.289
+     - 1.042
+     - 1.077
    * -
      - ingress
-     - 0.604
-     - 0.644
+     - 0.225
+     - 0.237
    * -
-     - window store, interpolator, time base, egress, sequencer, media capture
-     - 0.579
-     - 0.595
+     - window store, interpolator, egress, sequencer, time base, media capture
+     - 0.363
+     - 0.372
    * - Buffers
-     - clock delay chains (47) and dummy loads (958)
-     - 0.875
-     - 0.886
+     - repair and port buffers (4,746 and 4,761)
+     - 1.929
+     - 2.011
    * -
-     - repair and port buffers (1,136)
-     - 0.185
-     - 0.196
+     - clock delay chains (61) and dummy loads (958)
+     - 1.035
+     - 1.047
    * -
-     - hold buffers (4,292 and 4,449)
-     - 0.127
-     - 0.144
+     - hold buffers (5,256 and 5,477)
+     - 0.160
+     - 0.178
    * - Macros
      - specification's figures
      - 32.000
@@ -106,7 +106,7 @@ Both configurations add up to sign-off's ``power_mw`` exactly (80.535 and 81.034
      - 1.031
      - 1.031
 
-The largest group that the design decides is the SRAM clock pins. The kit's SRAM views charge 1.345 pJ on each rising and each falling clock edge, enabled or not, and every SRAM sees every edge of ``clk``. The workload enables the window SRAMs in 4.8% of cycles and the table SRAMs in 53%, so most of the 23.7 mW is drawn in cycles in which the macro does nothing. That became the RTL change of commit afad256, a clock gate ahead of each macro. The next largest is the clock tree itself, 7.7 mW with its delay chains and dummy loads: 1,278 buffers, mostly on about 1,089 leaf nets of 8 to 31 flops, and 958 dummy inverters that the tree builder adds to balance them. Register clock pins (4.9 mW) scale with the number of registers that see each edge. Leakage is 0.2 mW of the total at TT, and SLVT cells are 60% of the standard-cell leakage at SS.
+The largest group that the design decides is the SRAM clock pins. The kit's SRAM views charge 1.345 pJ on each rising and each falling clock edge, enabled or not, and every SRAM sees every edge of ``clk``. The workload enables the window SRAMs in 4.8% of cycles and the table SRAMs in 53%, so most of the 23.7 mW is drawn in cycles in which the macro does nothing. That became the RTL change of commit afad256, a clock gate ahead of each macro. The next largest is the clock tree itself, 7.9 mW with its delay chains and dummy loads: 1,278 buffers, mostly on about 1,089 leaf nets of 8 to 31 flops, 958 dummy inverters that the tree builder adds to balance them, and 61 delay-chain buffers. Repair and hold buffers inside the units carry the unit's path in their names (``g_lane[5].u_lane/hold123``) and are counted with the buffers, so the release base has 5,256 hold buffers, where the count by the flat names alone gave 4,292. Register clock pins (4.9 mW) scale with the number of registers that see each edge. Leakage is 0.2 mW of the total at TT, and SLVT cells are 60% of the standard-cell leakage at SS.
 
 Recovery trial
 --------------

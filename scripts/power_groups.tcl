@@ -156,17 +156,22 @@ proc classify {inst} {
     return [list registers registers]
   }
   # Tree builder names carry the net that they drive, slashes and all.
+  # Repair and hold buffers inside a kept module carry its path instead.
+  set leaf [lindex [split $name /] end]
   switch -regexp -- $name {
     {^clkbuf_}                         { return [list {clock network} {tree buffers}] }
     {^(clksram|clkfar|clkport)_}       { return [list {clock network} {tree branches}] }
-    {^(clkgate_delay|delaybuf)_}       { return [list buffers {clock delay chains}] }
+    {^clkgate_delay_}                  { return [list buffers {clock delay chains}] }
+  }
+  switch -regexp -- $leaf {
+    {^delaybuf_}                       { return [list buffers {clock delay chains}] }
     {^clkload}                         { return [list buffers {clock dummy loads}] }
     {^hold[0-9]+$}                     { return [list buffers {hold buffers}] }
   }
+  if {[regexp {^(BUF|INV)} $master] && ([string first / $name] < 0 || [regexp {^[a-z_]+[0-9]+$} $leaf])} {
+    return [list buffers {repair and port buffers}]
+  }
   if {[string first / $name] < 0} {
-    if {[regexp {^(BUF|INV)} $master]} {
-      return [list buffers {repair and port buffers}]
-    }
     return [list combinational [unit_by_fanout $inst]]
   }
   set unit [unit_of $name]
