@@ -241,7 +241,7 @@ Resets. Every register has a synchronous reset, because the kit's scan flops hav
 
 Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, each stream's staged rate, mask and stamp, the write staging register and each entry of the egress FIFO, 75 gates in all. Each SRAM has a gate of its own in its wrapper, enabled by the macro's ``ce_in``, so that it sees a clock edge only in the cycles in which it is read or written. The kit's SRAM views charge the same energy on every clock edge whether the macro is enabled or not, and on the sustained workload the window SRAMs are enabled in 4.8% of cycles and the table SRAMs in 53%. These gates never open in reset, since the macros have no reset. A macro keeps its last read data while its clock is stopped, where the kit's model makes it unknown on an edge with ``ce_in`` low, and no reader uses the data outside the cycle after a read.
 
-Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched by location after placement. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
+Scan. Full scan has 16 chains, 15 on ``clk`` and one on ``clk_media``, stitched once the clock tree is built. Each chain takes whole groups of the clock leaves below one parent buffer, in wedges around the scan pins, and enters each leaf once, so that a shift hop between two flops sees the skew of two clock leaves only where the chain moves on to the next leaf, and mostly between leaves of one parent buffer. The kit's SDFH flop has only an inverted output, so the chains invert. ``scan_in`` and ``scan_out`` stand in the RTL as ports, with ``scan_out`` tied low until the chains are stitched. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -344,7 +344,7 @@ The frozen design's RTL and flow scripts stay as they are, so ``make`` still reb
 
 For each gate we choose the option that keeps its input with the least setup slack on the main gate, so that input still passes one stage. An SLVT flip-flop, latch or clock gate would be swapped in place for its LVT twin.
 
-The timing of the split layout is judged on two kinds of parasitics. The nets that the split rewired, and those that the legalization of the new gates moved a pin of, get a new global route. Every other net keeps the raised extraction of its signed-off wires. Timing the whole layout on the signed-off extraction left 66 setup misses on the core reset's buffer tree (run 13), since it no longer fits the rewired nets; timing it all on a new global route judged nets that the ECO never touched on routes that the router did not keep. The ECO then repairs at the raised capacitance: slew and capacitance with the flow's margins, setup with a margin of 20 ps, and hold with the flow's margins by class, 5 ps on every path and 15 ps on every path but the scan hops within one clock leaf. In both legalizations every cell of the signed-off database that keeps its place and is no wider than before is locked, so only new and enlarged cells can move, and sign-off's frozen placement fails if an enlarged one did.
+The timing of the split layout is judged on two kinds of parasitics. The nets that the split rewired, and those that the legalization of the new gates moved a pin of, get a new global route. Every other net keeps the raised extraction of its signed-off wires. Timing the whole layout on the signed-off extraction left 66 setup misses on the core reset's buffer tree (run 13), since it no longer fits the rewired nets; timing it all on a new global route judged nets that the ECO never touched on routes that the router did not keep. The ECO then repairs at the raised capacitance: slew and capacitance with the flow's margins, setup with a margin of 20 ps, and hold with the flow's margins by class: 5 ps on every path, 10 ps on the scan hops between leaves of one parent buffer, and 15 ps on every other path but the scan hops within one clock leaf. In both legalizations every cell of the signed-off database that keeps its place and is no wider than before is locked, so only new and enlarged cells can move, and sign-off's frozen placement fails if an enlarged one did.
 
 Detailed routing is not incremental: every signal net is routed again in detail, which takes about an hour. Three ways of routing only the nets that the ECO changed were tried and failed (runs 12 and 19): with the kept wires in place, the router laid a second route over them or worked every window of the die; with the kept wires held as fixed wiring, it needed a session for each part of the die and left violations against held wires that it may not move. A net that the ECO did not change gets its signed-off global route back before detailed routing, so the router lays it on the layers of its signed-off wires and the raised extraction on which repair timed it still fits. In run 14 a new global route of the whole block moved one such net from M3 to M5 and its slew from 210.6 ps to 309.8 ps, against the 320 ps limit. Fill, the final report and the GDS follow as in the flow.
 

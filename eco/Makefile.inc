@@ -29,7 +29,7 @@ KIT_ECO_INPUTS := $(addprefix $(KIT_ECO_FROM_DIR)/,6_final.odb 6_final.sdc 1_2_y
 	eco/kit_eco.tcl eco/parasitics.tcl flow/eco_route.tcl flow/route_repair.tcl flow/routing_nets.py flow/hold_repair.tcl flow/config.mk \
 	flow/final_report.tcl eco/banned_cells.py scripts/kit_capacitance.py
 KIT_ECO_SETTINGS := KIT_ECO_FROM=$(KIT_ECO_FROM) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
-	$(foreach name,SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FUNCTIONAL_HOLD_MARGIN \
+	$(foreach name,SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FUNCTIONAL_HOLD_MARGIN SCAN_HOP_HOLD_MARGIN \
 		LEGALIZER_REACH FILL_CELLS,$(name)=$($(name))) DONT_USE_CELLS=$(FLOW_DONT_USE)
 KIT_ECO_STAMP := $(KIT_ECO_DIR)/kit_eco.stamp
 KIT_ECO_CHECK := signoff/dsd2pcm_eco.toml -D variant=$(KIT_ECO_VARIANT) -D start=$(KIT_ECO_FROM)

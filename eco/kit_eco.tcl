@@ -261,7 +261,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup, then hold as the flow repairs it: every path at HOLD_SLACK_MARGIN,
-# every path but the scan hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN,
+# the scan hops between leaves of one parent buffer at SCAN_HOP_HOLD_MARGIN,
+# every other path but the hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN,
 # then a second buffer where a hop needs one. The flow's procedures keep
 # SETUP_SLACK_MARGIN while they repair hold, so it is set to the ECO's own
 # setup margin, which is lower than the flow's 45 ps.

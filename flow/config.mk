@@ -109,10 +109,19 @@ export CAP_MARGIN             = 10
 # update's 10% higher wire capacitance takes another 27 ps off the worst
 # path (forecast on run 06's database); the target is 20 ps after routing.
 export SETUP_SLACK_MARGIN     = 45
-# Hold: every path gets the first margin, and every path but the scan hops
-# between two flops on one clock leaf the second (hold_repair.tcl says why).
+# Hold: every path gets the first margin. Scan hops between two leaves of
+# one parent buffer get the third, and every other path but the scan hops
+# on one clock leaf the second (hold_repair.tcl says why).
 export HOLD_SLACK_MARGIN      = 5
 export FUNCTIONAL_HOLD_MARGIN = 15
+# Between global route and sign-off at FF in the shift mode (run 23), the
+# hold slack of a hop between two leaves of one parent buffer fell by 6.1 ps
+# at worst (292 hops, 0.7 ps on average), and that of a hop on one leaf by
+# 7.8 ps. The margin is the larger of the two plus 2 ps, for a class that
+# the stitching makes three times larger. Hops between other leaves lost up
+# to 16.0 ps and those from scan_in up to 20.4 ps, so they stay at the
+# functional margin.
+export SCAN_HOP_HOLD_MARGIN   = 10
 
 # Global route
 

@@ -95,9 +95,10 @@ puts "eco: before repair"
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# Hold as the flow repairs it: every path at HOLD_SLACK_MARGIN, every path
-# but the scan hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN, then a
-# second buffer where a hop needs one
+# Hold as the flow repairs it: every path at HOLD_SLACK_MARGIN, the scan
+# hops between leaves of one parent buffer at SCAN_HOP_HOLD_MARGIN, every
+# other path but the hops on one clock leaf at FUNCTIONAL_HOLD_MARGIN, then
+# a second buffer where a hop needs one
 repair_timing_helper -hold
 repair_functional_hold
 repair_timing_helper -hold

@@ -1,4 +1,4 @@
-# Hold repair in two classes
+# Hold repair in three classes
 #
 # Nearly every hold buffer of run 06 (13,953 of 14,238 in run 08) sat on a
 # scan hop, a flop's output wired straight to the next flop's SI pin. Before
@@ -12,14 +12,19 @@
 # clock paths part at the last buffer. A hop between two leaves sees the
 # skew between them, which the routed clock wires change as they change a
 # functional path's: run 10's one hold miss at sign-off (-2.0 ps at FF) was
-# such a hop, from lane 7 to lane 5. Hops across leaves, and the hop from
-# each scan_in port, are therefore repaired at the functional margin.
+# such a hop, from lane 7 to lane 5. Between two leaves of one parent buffer
+# only the last stage differs. In run 23 those hops lost at most 6.1 ps of
+# hold slack between global route and sign-off, less than the worst hop on
+# one leaf, so they get SCAN_HOP_HOLD_MARGIN (config.mk gives the figures).
+# Hops between other leaves, and the hop from each scan_in port, keep the
+# functional margin.
 #
-# Every path gets HOLD_SLACK_MARGIN (the flow's own repair passes read it);
-# the functional paths, every hold check but those at SI pins of same-leaf
-# hops, then get FUNCTIONAL_HOLD_MARGIN in a pass of their own. For that
-# pass the same-leaf hops leave the hold check by a false path, which the
-# pass takes back at once.
+# Every path gets HOLD_SLACK_MARGIN (the flow's own repair passes read it).
+# A pass at FUNCTIONAL_HOLD_MARGIN then takes every hold check but those at
+# SI pins of hops on one leaf or within one parent buffer, and a pass at
+# SCAN_HOP_HOLD_MARGIN adds the hops within one parent buffer, as every
+# other check already has more slack. The hops that a pass leaves out leave
+# the hold check by a false path, which is taken back after it.
 
 # The flop that launches the data at a scan input, through any buffers or
 # hold cells that repair put on the hop; NULL where something else drives it.
@@ -51,38 +56,92 @@ proc hop_launch_flop {iterm} {
   return NULL
 }
 
-# SI pins whose hop starts at a flop on the same clock leaf net
-proc same_leaf_scan_hops {} {
+# Net above the driver of a clock leaf net, or NULL for a leaf driven from
+# a port. Two leaves with the same one hang on one parent buffer.
+proc clock_parent {leaf} {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}
+        || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$mterm getName] eq "CLK"} {
+      return [$iterm getNet]
+    }
+    lappend inputs [$iterm getNet]
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# Class of the scan hop into an SI pin: one leaf, two leaves of one parent
+# buffer, two other leaves, or from a port or other logic
+proc scan_hop_class {si} {
+  set launch [hop_launch_flop $si]
+  if {$launch eq "NULL"} {
+    return port
+  }
+  set from [[$launch findITerm CLK] getNet]
+  set to [[[$si getInst] findITerm CLK] getNet]
+  if {$from eq $to} {
+    return leaf
+  }
+  set parent [clock_parent $from]
+  if {$parent ne "NULL" && $parent eq [clock_parent $to]} {
+    return parent
+  }
+  return across
+}
+
+# SI pins by hop class
+proc scan_hops {} {
   set scan_data [get_pins -quiet */SI]
   if {![llength $scan_data]} {
     error "hold repair: no SI pins, so the flops were not swapped"
   }
-  set same {}
-  set across 0
+  set hops {leaf {} parent {} across {} port {}}
   foreach pin $scan_data {
-    set si [sta::sta_to_db_pin $pin]
-    set capture [$si getInst]
-    set launch [hop_launch_flop $si]
-    if {$launch ne "NULL"
-        && [[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
-      lappend same $pin
-    } else {
-      incr across
-    }
+    dict lappend hops [scan_hop_class [sta::sta_to_db_pin $pin]] $pin
   }
-  puts [format "hold repair: %d scan hops on one clock leaf, %d across leaves or from a port" \
-    [llength $same] $across]
-  if {![llength $same]} {
+  puts [format "hold repair: scan hops %d on one leaf, %d between leaves of one parent, %d between other leaves, %d from a port" \
+    [llength [dict get $hops leaf]] [llength [dict get $hops parent]] \
+    [llength [dict get $hops across]] [llength [dict get $hops port]]]
+  if {![llength [dict get $hops leaf]]} {
     error "hold repair: no scan hop on a single clock leaf"
   }
-  return $same
+  return $hops
 }
 
 proc repair_functional_hold {} {
-  set hops [same_leaf_scan_hops]
-  set_false_path -hold -to $hops
+  if {$::env(SCAN_HOP_HOLD_MARGIN) > $::env(FUNCTIONAL_HOLD_MARGIN)} {
+    error "hold repair: SCAN_HOP_HOLD_MARGIN above FUNCTIONAL_HOLD_MARGIN would raise the functional paths too"
+  }
+  set hops [scan_hops]
+  set leaf_hops [dict get $hops leaf]
+  set parent_hops [dict get $hops parent]
+
+  # Functional paths, hops between other leaves and from scan_in
+  set_false_path -hold -to $leaf_hops
+  if {[llength $parent_hops]} {
+    set_false_path -hold -to $parent_hops
+  }
   log_cmd repair_timing -hold -verbose \
     -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN) \
     -setup_margin $::env(SETUP_SLACK_MARGIN)
-  unset_path_exceptions -hold -to $hops
+
+  # Hops between two leaves of one parent buffer
+  if {[llength $parent_hops]} {
+    unset_path_exceptions -hold -to $parent_hops
+    log_cmd repair_timing -hold -verbose \
+      -hold_margin $::env(SCAN_HOP_HOLD_MARGIN) \
+      -setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
+  unset_path_exceptions -hold -to $leaf_hops
 }

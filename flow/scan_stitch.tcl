@@ -123,20 +123,26 @@ dict for {owner stages} $synchronizers {
   puts "scan stitch: synchronizer $owner, [llength $names] stages"
 }
 
-# Units to order, each a flop or a whole synchronizer
+# Units to order, each a flop or a whole synchronizer, with the clock leaf
+# of its first flop and the twig of that leaf. A twig is the set of leaves
+# below one parent buffer, found by hold_repair.tcl's clock_parent, so that
+# the stitching and the hold repair agree on it.
 proc domain_units {names} {
   global scan_flops scan_sync_owner scan_sync_stages
   set units {}
   foreach name $names {
     lassign [dict get $scan_flops $name] inst x y
-    if {![dict exists $scan_sync_owner $name]} {
-      lappend units [list [list $name] $x $y]
-      continue
+    set members [list $name]
+    if {[dict exists $scan_sync_owner $name]} {
+      set members [dict get $scan_sync_stages [dict get $scan_sync_owner $name]]
+      if {[lindex $members 0] ne $name} {
+        continue
+      }
     }
-    set stages [dict get $scan_sync_stages [dict get $scan_sync_owner $name]]
-    if {[lindex $stages 0] eq $name} {
-      lappend units [list $stages $x $y]
-    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set parent [clock_parent $leaf]
+    set twig [expr {$parent eq "NULL" ? [$leaf getName] : [$parent getName]}]
+    lappend units [list $members $x $y [$leaf getName] $twig]
   }
   return $units
 }
@@ -150,7 +156,8 @@ proc unit_size {units} {
 }
 
 # Each chain runs out and back within a wedge centred on the scan pins, so
-# both of its ends are next to its ports.
+# that both of its ends are near its ports. A wedge holds whole twigs, so a
+# chain whose wedge has no twig near the pins starts and ends further out.
 set apex_x 0.0
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -168,17 +175,41 @@ proc angle_of {x y} {
   return [expr {atan2($y - $apex_y, $x - $apex_x)}]
 }
 
-proc sort_by_angle {units} {
-  set keyed {}
+# Centre of the units in each group, by the field at `index` (3 leaf, 4 twig)
+proc group_centres {units index} {
+  set sums {}
   foreach unit $units {
-    lassign $unit members x y
-    lappend keyed [list [angle_of $x $y] $unit]
+    set key [lindex $unit $index]
+    lassign {0 0.0 0.0} count sum_x sum_y
+    if {[dict exists $sums $key]} {
+      lassign [dict get $sums $key] count sum_x sum_y
+    }
+    dict set sums $key [list [incr count] [expr {$sum_x + [lindex $unit 1]}] \
+      [expr {$sum_y + [lindex $unit 2]}]]
   }
-  set sorted {}
-  foreach item [lsort -real -index 0 $keyed] {
-    lappend sorted [lindex $item 1]
+  set centres {}
+  dict for {key sum} $sums {
+    lassign $sum count sum_x sum_y
+    dict set centres $key [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
-  return $sorted
+  return $centres
+}
+
+# Units by angle around the apex, twig by twig and leaf by leaf, so that a
+# wedge cut from the list holds whole twigs but at its two edges
+proc sort_by_twig {units} {
+  set twigs [group_centres $units 4]
+  set leaves [group_centres $units 3]
+  set rows {}
+  foreach unit $units {
+    lassign $unit members x y leaf twig
+    lappend rows [list [angle_of {*}[dict get $twigs $twig]] $twig \
+      [angle_of {*}[dict get $leaves $leaf]] $leaf [angle_of $x $y] $unit]
+  }
+  foreach {index type} {4 -real 3 -ascii 2 -real 1 -ascii 0 -real} {
+    set rows [lsort $type -index $index $rows]
+  }
+  return [lmap row $rows {lindex $row 5}]
 }
 
 # Ring and signed angle of a point in a sweep around the apex
@@ -196,56 +227,113 @@ proc sweep_key {x y ring_width outward} {
   return [list $ring $angle]
 }
 
-# Rings of equal width around the apex, swept one way and back by turns.
-# The flops of one clock leaf stay together, so that the hops between them
-# see no skew and need no hold buffer.
-proc serpentine {units ring_width outward} {
-  global scan_flops
-  set leaves {}
-  set keyed {}
-  foreach unit $units {
-    lassign $unit members x y
-    set inst [lindex [dict get $scan_flops [lindex $members 0]] 0]
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    lassign {0 0.0 0.0} count sum_x sum_y
-    if {[dict exists $leaves $leaf]} {
-      lassign [dict get $leaves $leaf] count sum_x sum_y
+# Groups of units taken nearest first from `here`, keeping their order of
+# first appearance among equals
+proc nearest_first {groups centres here} {
+  set order {}
+  while {[dict size $groups]} {
+    set best {}
+    set best_distance 0.0
+    dict for {key members} $groups {
+      set distance [distance $here [dict get $centres $key]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
+      }
     }
-    dict set leaves $leaf [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
-    lappend keyed [list $leaf $unit]
+    lappend order $best
+    set here [dict get $centres $best]
+    dict unset groups $best
   }
-
-  set rows {}
-  foreach item $keyed {
-    lassign $item leaf unit
-    lassign [dict get $leaves $leaf] count sum_x sum_y
-    set centre [sweep_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $ring_width $outward]
-    set own [sweep_key [lindex $unit 1] [lindex $unit 2] $ring_width $outward]
-    lappend rows [list {*}$centre $leaf {*}$own $unit]
-  }
-  foreach {index type} {4 -real 3 -integer 2 -ascii 1 -real 0 -integer} {
-    set rows [lsort $type -index $index $rows]
-  }
-  return [lmap row $rows {lindex $row 5}]
+  return $order
 }
 
-# Out along the first half of the wedge and back along the second
+proc distance {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Twigs in rings around the apex, swept one way and back by turns. Each
+# clock leaf is entered once and the leaves of one twig follow each other,
+# so that the hops between them see only the skew below one parent buffer.
+# Leaves and the units within a leaf go nearest first.
+proc serpentine {units ring_width outward here} {
+  set twig_units {}
+  foreach unit $units {
+    dict lappend twig_units [lindex $unit 4] $unit
+  }
+  set rows {}
+  dict for {twig members} $twig_units {
+    lassign [dict get [group_centres $members 4] $twig] x y
+    lappend rows [list {*}[sweep_key $x $y $ring_width $outward] $twig]
+  }
+  foreach {index type} {1 -real 0 -integer} {
+    set rows [lsort $type -index $index $rows]
+  }
+
+  set order {}
+  foreach row $rows {
+    set members [dict get $twig_units [lindex $row 2]]
+    set leaf_units {}
+    foreach unit $members {
+      dict lappend leaf_units [lindex $unit 3] $unit
+    }
+    set leaf_centres [group_centres $members 3]
+    foreach leaf [nearest_first $leaf_units $leaf_centres $here] {
+      set points {}
+      set index 0
+      foreach unit [dict get $leaf_units $leaf] {
+        dict set points $index [lrange $unit 1 2]
+        incr index
+      }
+      set leaf_list [dict get $leaf_units $leaf]
+      foreach index [nearest_first $points $points $here] {
+        set unit [lindex $leaf_list $index]
+        lappend order $unit
+        set here [lrange $unit 1 2]
+      }
+    }
+  }
+  return [list $order $here]
+}
+
+# Out along the first half of the wedge and back along the second, each
+# half made of whole twigs
 proc wedge_chain {units ring_width} {
-  global scan_sync_owner
-  set units [sort_by_angle $units]
-  set half [expr {[unit_size $units] / 2}]
+  global scan_sync_owner scan_apex
+  set half [expr {[unit_size $units] / 2.0}]
+  set twig_sizes {}
+  set twig_order {}
+  foreach unit $units {
+    set twig [lindex $unit 4]
+    if {![dict exists $twig_sizes $twig]} {
+      lappend twig_order $twig
+    }
+    dict incr twig_sizes $twig [llength [lindex $unit 0]]
+  }
+  set outward_twigs {}
+  set size 0
+  foreach twig $twig_order {
+    set twig_size [dict get $twig_sizes $twig]
+    if {$size + 0.5 * $twig_size > $half} {
+      break
+    }
+    dict set outward_twigs $twig 1
+    incr size $twig_size
+  }
   set first {}
   set second {}
-  set size 0
   foreach unit $units {
-    if {$size < $half} {
+    if {[dict exists $outward_twigs [lindex $unit 4]]} {
       lappend first $unit
     } else {
       lappend second $unit
     }
-    incr size [llength [lindex $unit 0]]
   }
-  set order [concat [serpentine $first $ring_width 1] [serpentine $second $ring_width 0]]
+  lassign [serpentine $first $ring_width 1 $scan_apex] out_order here
+  lassign [serpentine $second $ring_width 0 $here] back_order here
+  set order [concat $out_order $back_order]
 
   # Nearest ordinary flop to the end goes last
   set last [expr {[llength $order] - 1}]
@@ -270,7 +358,7 @@ proc wedge_chain {units ring_width} {
 # Chains 0 to 14 share the clk flops in wedges of equal count
 set ring_width 1.5
 set core_chains 15
-set units [sort_by_angle [domain_units [dict get $domain_flops clk]]]
+set units [sort_by_twig [domain_units [dict get $domain_flops clk]]]
 set total [unit_size $units]
 set chains {}
 set wedge {}
@@ -287,7 +375,7 @@ foreach unit $units {
 lappend chains [wedge_chain $wedge $ring_width]
 
 # Chain 15 takes every clk_media flop
-lappend chains [wedge_chain [domain_units [dict get $domain_flops clk_media]] $ring_width]
+lappend chains [wedge_chain [sort_by_twig [domain_units [dict get $domain_flops clk_media]]] $ring_width]
 
 # Wedges go from east to west, and so do their ports
 set port_order {}
@@ -319,12 +407,6 @@ proc port_buffer {port name from to} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $from
   [$buffer findITerm Y] connect $to
-}
-
-proc distance {from to} {
-  lassign $from x1 y1
-  lassign $to x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
 set order_path $::env(RESULTS_DIR)/scan_chains.txt

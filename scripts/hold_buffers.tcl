@@ -1,11 +1,13 @@
 # Hold buffers of a database by the pin they finally feed
 #
 # Follows each hold buffer that timing repair inserted (instances named
-# hold<N>) through any further hold buffers to the pins its chain drives,
-# and counts the buffers by that end: a scan flop's SI pin, on a hop whose
-# two flops share a clock leaf net or not (timed in the shift mode only), a
-# flop's data or enable pin, an SRAM pin, an output port, or other logic
-# (the functional and capture modes). Pure database traversal; no timing.
+# hold<N>, under a module's path or not) through any further hold buffers
+# to the pins its chain drives, and counts the buffers by that end: a scan
+# flop's SI pin, on a hop whose two flops share a clock leaf net, hang on
+# two leaves of one parent buffer, or on two other leaves (timed in the
+# shift mode only), a flop's data or enable pin, an SRAM pin, an output
+# port, or other logic (the functional and capture modes). Pure database
+# traversal; no timing.
 #
 # Environment: HOLD_DB, the database to read.
 
@@ -13,8 +15,10 @@ read_db $::env(HOLD_DB)
 source [file join [file dirname [info script]] .. flow hold_repair.tcl]
 set block [ord::get_db_block]
 
+# Repair names a buffer after the module of the net that it splits, so
+# inside a kept module the name carries the module's path.
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
 }
 
 # The class of the pins at the end of a hold buffer's chain
@@ -49,15 +53,9 @@ proc chain_end {inst} {
         if {[[$cell getMaster] isBlock]} {
           dict set classes sram 1
         } elseif {$pin eq "SI"} {
-          set launch [hop_launch_flop $load]
-          if {$launch ne "NULL"
-              && [[$launch findITerm CLK] getNet] eq [[$cell findITerm CLK] getNet]} {
-            dict set classes "scan hop, one leaf" 1
-          } elseif {$launch ne "NULL"} {
-            dict set classes "scan hop, two leaves" 1
-          } else {
-            dict set classes "scan_in port" 1
-          }
+          set hop [dict create leaf "scan hop, one leaf" parent "scan hop, one parent" \
+            across "scan hop, two leaves" port "scan_in port"]
+          dict set classes [dict get $hop [scan_hop_class $load]] 1
         } elseif {[$cell findITerm CLK] ne "NULL"} {
           dict set classes "flop $pin" 1
         } else {
