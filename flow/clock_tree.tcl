@@ -108,11 +108,12 @@ foreach net [$block getNets] {
 # Gated groups
 
 # The tree builder balances the clock gates among themselves only roughly:
-# the registers behind one gate come in anywhere from 325 to 390 ps at the
-# slow corner. Each gate whose registers arrive more than 10 ps before the
-# mean of all registers gets a chain of buffers ahead of its clock pin, one
-# stage for every 20 ps or so, and the chain is then trimmed by a stage if
-# that brings the group closer to the mean.
+# even with each gate at the centroid of its registers, some groups come in
+# 10 to 26 ps before the mean at the slow corner. Each gate whose registers
+# arrive more than 10 ps before the mean of all registers gets a chain of
+# buffers ahead of its clock pin, one stage for every 20 ps or so, and the
+# chain is then trimmed by a stage if that brings the group closer to the
+# mean.
 proc registers_below {net} {
   set found {}
   set nets [list $net]
@@ -390,15 +391,25 @@ foreach group $groups {
   }
 }
 
+# A group that no branch brings closer to its leaf goes back to the leaf.
 set best [best_branches $groups]
 set index 0
 foreach group $groups {
   lassign [dict get $best $index] level miss extra
+  set before [expr {[dict get $group before] - [dict get $group target]}]
+  if {abs($miss) >= abs($before)} {
+    foreach iterm [dict get $group loads] {
+      $iterm connect [dict get $group net]
+    }
+    puts [format "clock tree: %d far pins of %s stay on their leaf, %+.1f ps against it (a branch gave %+.1f ps)" \
+      [llength [dict get $group loads]] [[dict get $group net] getName] $before $miss]
+    incr index
+    continue
+  }
   set feed [branch_feed $group $level]
   build_branch [dict get $group name] $feed [dict get $group location] [dict get $group loads] $extra
   puts [format "clock tree: %d far pins of %s on a branch from %s, %+.1f ps against their leaf (%+.1f ps before)" \
-    [llength [dict get $group loads]] [[dict get $group net] getName] [$feed getName] $miss \
-    [expr {[dict get $group before] - [dict get $group target]}]]
+    [llength [dict get $group loads]] [[dict get $group net] getName] [$feed getName] $miss $before]
   incr index
 }
 if {[llength $groups]} {
@@ -492,9 +503,9 @@ foreach group $port_groups {
 
 # SRAM clocks
 
-# Each facing pair shares one buffer at the top of its channel, by the two
-# clock pins. It hangs on the free-running register tree by a branch that
-# brings the pair in just ahead of the earliest register that takes its read
+# The clock gates of each facing pair sit at the top of its channel, by the
+# two clock pins. They hang on the free-running register tree by a branch
+# that brings the pair in just ahead of the earliest register that takes its read
 # data: a late SRAM clock eats into stage R, an early one only into the
 # address paths. The candidates are ranked at the slow corner, but a pair is
 # in time only when it is ahead at both corners: the branch is mostly wire,
@@ -570,14 +581,25 @@ foreach {west east} $srams {
   }
   set target [list [expr {[tcl::mathfunc::min {*}$slow] - $margin}] [expr {[tcl::mathfunc::min {*}$fast] - $margin}]]
 
+  # The branch ends on the two SRAM clock gates that pre_cts.tcl took off
+  # the tree and put by the clock pins, and arrival is judged at the macros'
+  # own clock pins. The gates load the wire up the channel far less than
+  # the macro pins did, so the buffer at the top of the channel is left out:
+  # with it and the gate's own stage, no net of the register tree brought
+  # the table pairs in time at the fast corner.
   set pins [list [$west findITerm clk] [$east findITerm clk]]
+  set gates {}
+  foreach pin $pins {
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![dict exists $::sram_clock_nets [$gate getName]]} {
+      error "clock tree: [[$pin getInst] getName] has no clock gate taken off the tree"
+    }
+    lappend gates [$gate findITerm CLK]
+  }
   set x [expr {([microns [[$west getBBox] xMax]] + [microns [[$east getBBox] xMin]]) / 2}]
-  set top [expr {[lindex [pin_location [lindex $pins 0]] 1] - 1.0}]
   set mouth [expr {[microns [[$west getBBox] yMin]] - 1.0}]
   set name clksram_[llength $channels]
-  set top_buffer [add_buffer ${name}_top $::clock_buffer [list $x $top]]
-  connect_net ${name}_net [concat [list [$top_buffer findITerm Y]] $pins]
-  lappend channels [dict create name $name input [$top_buffer findITerm A] mouth [list $x $mouth] \
+  lappend channels [dict create name $name input $gates mouth [list $x $mouth] \
     pins $pins target $target branch {}]
   puts [format "clock tree: %s and %s due by %.1f ps (slow) and %.1f ps (fast), %d registers take their data" \
     [$west getName] [$east getName] {*}$target [llength $slow]]
@@ -595,12 +617,22 @@ proc hang {index candidate {extra 0}} {
   set channel [lindex $sram_channels $index]
   remove_branch [dict get $channel branch]
   set branch [build_branch [dict get $channel name] [lindex $candidate 0] [dict get $channel mouth] \
-    [list [dict get $channel input]] $extra]
+    [dict get $channel input] $extra]
   lset sram_channels $index [dict replace $channel branch $branch source $candidate extra $extra]
 }
 
+proc latest_pin {channel} {
+  set latest ""
+  foreach pin [dict get $channel pins] {
+    if {$latest eq "" || [arrival $pin max] > [arrival $latest max]} {
+      set latest $pin
+    }
+  }
+  return $latest
+}
+
 proc in_time {channel} {
-  set pin [lindex [dict get $channel pins] 0]
+  set pin [latest_pin $channel]
   set target [dict get $channel target]
   set slow [arrival $pin max]
   set fast [arrival $pin min]
@@ -632,7 +664,7 @@ set rankings {}
 foreach channel $sram_channels {
   set branch [dict get $channel branch]
   set source [dict get $channel source]
-  set pin [lindex [dict get $channel pins] 0]
+  set pin [latest_pin $channel]
   set last [[lindex $branch end] findITerm A]
   set model {}
   foreach side {max min} corner {2 3} {
@@ -677,7 +709,7 @@ while {1} {
   foreach channel $sram_channels ranked $rankings position $positions {
     if {![in_time $channel]} {
       incr late
-      set pin [lindex [dict get $channel pins] 0]
+      set pin [latest_pin $channel]
       lassign [dict get $channel target] due_slow due_fast
       lassign [lindex $ranked $position] predicted_slow predicted_fast
       set bound_slow [expr {$predicted_slow - max([arrival $pin max] - $due_slow, 0.0) - 2.0}]
@@ -721,7 +753,7 @@ foreach channel $sram_channels {
   foreach pin [dict get $channel pins] {
     set feed [[[lindex [dict get $channel branch] 0] findITerm A] getNet]
     puts [format "clock tree: %s clock from %s over %d buffers, arrival %.1f ps (slow) %.1f ps (fast)" \
-      [[$pin getInst] getName] [$feed getName] [expr {[llength [dict get $channel branch]] + 1}] \
+      [[$pin getInst] getName] [$feed getName] [llength [dict get $channel branch]] \
       [arrival $pin max] [arrival $pin min]]
   }
 }

@@ -97,6 +97,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 # corner, and its higher load limit gives fewer and larger leaf clusters,
 # so the tree has about a quarter fewer buffers and less skew.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L
+# No dummy loads: the tree builder put 958 inverters on light leaves to even
+# out their load (run 23), a tenth of the tree's cells, clocked every cycle.
+# CTS_ARGS replaces the flow's own settings, so they are repeated here.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Design repair aims under the Liberty slew and capacitance limits by these
