@@ -105,6 +105,71 @@ foreach net [$block getNets] {
   }
 }
 
+# Late groups behind the tree builder's own delay buffers
+
+# The tree builder puts delay buffers of its own ahead of some clock gates
+# to meet its estimate of their latency, and overshoots for a few small
+# time-base groups: two rate groups came in 52 ps after the mean behind two
+# such buffers (trial on the RTL with the SRAM gates). A delay buffer of the tree builder whose registers all come
+# in more than 15 ps after the mean of all registers is bypassed, until
+# none is left.
+proc clocked_below {net} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set all {}
+foreach iterm [clocked_below [[[ord::get_db_block] findBTerm clk] getNet]] {
+  lappend all [arrival $iterm max]
+}
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set bypassed 1
+while {$bypassed} {
+  set bypassed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *delaybuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set registers [clocked_below $output]
+    if {![llength $registers]} continue
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {arrival $iterm max}]]
+    if {$earliest - $mean < 15.0} continue
+    set input [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts [format "clock tree: %s bypassed, its %d registers came in %.1f ps or more after the mean" \
+      [$inst getName] [llength $registers] [expr {$earliest - $mean}]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set bypassed 1
+    break
+  }
+}
+
 # Gated groups
 
 # The tree builder balances the clock gates among themselves only roughly:
