@@ -110,10 +110,10 @@ foreach net [$block getNets] {
 # The tree builder puts delay buffers of its own ahead of some clock gates
 # to meet its estimate of their latency, and overshoots for a few small
 # time-base groups: two rate groups came in 52 ps after the mean behind two
-# such buffers (trial on the RTL with the SRAM gates). A delay buffer of the tree builder whose registers all come
-# in more than 15 ps after the mean of all registers is bypassed, until
-# none is left.
-proc clocked_below {net} {
+# such buffers (run 25). A delay buffer of the tree builder whose registers
+# all come in more than 15 ps after the mean of all registers is bypassed,
+# until none is left.
+proc registers_below {net {through_gates 0}} {
   set found {}
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -121,10 +121,10 @@ proc clocked_below {net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+      if {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
+        set next [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
         }
       } elseif {[regexp {^(SDF|DFF)} $master]} {
         lappend found $iterm
@@ -135,7 +135,7 @@ proc clocked_below {net} {
 }
 
 set all {}
-foreach iterm [clocked_below [[[ord::get_db_block] findBTerm clk] getNet]] {
+foreach iterm [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1] {
   lappend all [arrival $iterm max]
 }
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
@@ -145,7 +145,7 @@ while {$bypassed} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *delaybuf_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    set registers [clocked_below $output]
+    set registers [registers_below $output 1]
     if {![llength $registers]} continue
     set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {arrival $iterm max}]]
     if {$earliest - $mean < 15.0} continue
@@ -179,27 +179,6 @@ while {$bypassed} {
 # buffers ahead of its clock pin, one stage for every 20 ps or so, and the
 # chain is then trimmed by a stage if that brings the group closer to the
 # mean.
-proc registers_below {net} {
-  set found {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
 proc delay_chain {name pin stages} {
   set feed [$pin getNet]
   set location [pin_location $pin]

@@ -16,7 +16,7 @@ Four survivors are proved equivalent with SBY (``make formal``, ``formal/prove.p
    * - 3
      - ``d2p_time_base``
      - ``last_time`` keeps its value through a core reset
-     - proved equivalent, assuming ``instant_done`` comes once an instant after the update (not proved)
+     - proved equivalent, assuming ``instant_done`` comes once an instant after the update (proved since, see below)
      - smtbmc with z3, k-induction, 166 s
    * - 90
      - ``d2p_sequencer``
@@ -46,3 +46,12 @@ Mutant 90 moves the two window-word refill reads of a pass by four steps, in pas
 Sign-off's own check still counts the four proved mutants as survivors, since its bounded proof gives up after about a minute on the flat design. Caught counts stay 29 of 30 (all modules) and 16 of 20 (control logic); ``--only lock,design,bench,mutants`` passed every part it ran.
 
 Not covered by the proofs: the time base's assumption on ``instant_done``, resets shorter than two cycles for the window store, states not reachable from reset, and the real clock-gate cell.
+
+The assumption on ``instant_done``
+----------------------------------
+
+Added after release 1.1: the mutant-3 proof assumes that ``instant_done`` comes once per instant, after the time base's update, and ``make formal`` now proves this on the unchanged RTL as ``instant_done_once``. The harness holds the real time base, sequencer, interpolator and egress, which together produce ``update_done`` and ``instant_done``. The ingress, media capture, lanes and reset synchronizer are cut at their ports, so their outputs, ``reset_early`` and ``m_axis_tready`` are free in every cycle. It keeps the monitor of the time-base harness (set by ``update_done``, cleared by ``instant_done`` and by the core reset) and asserts ``!instant_done || updated`` in every cycle. The only condition is the one all the proofs share: the logic starts from zeros with the reset applied in the first cycle. Resets of any length at any later time, any instant rate and any back-pressure are covered. The proof is k-induction with smtbmc and z3 at depth 4, helped by invariants written in the harness: the time base runs one update per instant start and stays running until ``instant_done``, and from the update to ``instant_done`` exactly one place holds the instant. It took 10 s, and the five proofs passed together in 2 min 23 s at 4 jobs on the RTL with the SRAM clock gates (commit afad256). abc pdr without those invariants gave no result within a few minutes and was stopped.
+
+The runner failed the proof as intended on two changed copies of the RTL. With ``instant_done`` set by the core reset in the egress, the base case gave a counterexample one clock after the reset, with ``instant_done`` high and no update. With the interpolator's last flag set for every odd lane, which gives four ``instant_done`` pulses per instant, induction failed; that case was not run from reset to a trace. States not reachable from reset, the real clock-gate cell and metastability in the synchronizers are not covered.
+
+On the RTL with the SRAM gates, sign-off's mutation check (``--only coverage,mutants``) caught 29 of 30 mutants over all modules and 17 of 20 in the control logic, with mutants 3, 90, 91 and 94 left as survivors; sign-off's own bounded proof now settles mutant 106 as equivalent.

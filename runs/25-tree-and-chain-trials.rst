@@ -107,3 +107,54 @@ Clock tree
 At global route tr2 gave setup +45.5 ps at SS with no failing endpoint, hold +13.5 ps at FF, the ingress port check +50.3 ps (at least +38.5), no overflow and 20.11% routing usage (release 1.1: 17.62%, not looked into). Its clock network drew 14.1 mW at SS on the default activity (release 1.1: 15.5 mW on the same basis). Every SRAM clock pin came in ahead of its first capturing register at SS, TT and FF. The tree has 1,303 buffers, no dummy loads (958 in release 1.1) and 22 one-stage delay chains ahead of gates that the tree builder brought in 10 to 26 ps early. The clock of ``clk_media`` grew from 82 to 85 ps to 129 to 147 ps with 17.7 ps of skew, which was not looked into.
 
 Both clock targets are missed in tr2. The two latest groups, the rate registers of time-base streams 1 and 5, arrive 54 and 56 ps after the mean behind two delay buffers that the tree builder put ahead of their gates. Bypassing every such buffer whose registers all arrive more than 15 ps after the mean gave 342.9 to 408.9 ps and 66.0 ps of skew on tr2's built tree in a scratch session on placement estimates. That rule is now part of the tree step and was next run through the whole stage.
+
+Whole tree stage and global route with every change (tr3)
+---------------------------------------------------------
+
+Trial tr3 took the same placed database through the tree stage and global route with the flow of commit d329df3: the SRAM gates, the gates at their registers' centroids, no dummy loads, the bypass of late delay buffers, the chains by clock leaf with the 10 ps margin for one-parent hops, and the power recovery on the global routes. The stage bypassed five delay buffers of the tree builder (``delaybuf_11_clk`` ahead of 681 registers among them) and put one-stage delay chains ahead of 20 gates that came in 12 to 25 ps early, each now within 12 ps of the mean. It took 22 minutes for the tree step and 53 minutes to global route at 3 threads.
+
+.. list-table:: Clock report of tr3, ps (the tree stage on placement estimates, global route on the global routes)
+   :header-rows: 1
+
+   * - Corner and stage
+     - Registers
+     - Mean
+     - Skew, all registers
+     - Ingress port registers against the mean
+   * - SS, tree stage
+     - 348.9 to 407.8
+     - 378.0
+     - 58.9
+     - -22.8
+   * - SS, global route
+     - 358.6 to 428.3
+     - 391.0
+     - 69.8
+     - -22.0
+   * - TT, global route
+     - 264.7 to 329.0
+     - 292.1
+     - 64.3
+     - -13.0
+   * - FF, global route
+     - 211.3 to 274.8
+     - 237.8
+     - 63.5
+     - -9.1
+
+At global route the skew meets its 70 ps target at SS and the latest register misses 400 ps by 28.3 ps. Release 1.1 went from 472.2 ps at global route to 433.9 ps at sign-off on the same clock report, so the final database is expected near 390 ps, which run 26 measures. The latest group is the free-running one (3,205 registers, 361.5 to 407.8 ps at the tree stage), whose leaves the tree builder balances among themselves. Every SRAM clock pin comes in 25.6 to 58.8 ps ahead of its first capturing register at SS, TT and FF.
+
+The recovery swapped 14,315 of 15,996 SLVT cells for their LVT twins and took 5,457 cells one size down: SLVT fell from 18.26% to 1.92% and the cell area from 12,473.0 to 12,435.0 um2 (release 1.1: 12,715.4 um2 at sign-off), with setup at +45.0 ps at SS and hold at +7.4 ps at FF after it. The port check gave ingress +49.0 ps (at least +38.5 ps), ``m_axis_tready`` 411.9 of 472 ps, and egress +227.7 ps. Hold buffers at global route:
+
+::
+
+   hold buffers: 1324 in 5_1_grt.odb
+     other logic                                1061
+     scan hop, two leaves                        163
+     scan hop, one parent                         76
+     other logic + scan hop, two leaves            9
+     scan_in port                                  9
+     sram                                          5
+     flop D                                        1
+
+The scan-hop classes come to 248 buffers, against 4,017 in release 1.1's base at sign-off.

@@ -32,17 +32,16 @@ The figures below are release 1.1's: run 23, `make signoff SIGNOFF_FLAGS=--relea
 
 ## State
 
-RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). One change came after it, with its reason from the kit-update forecast: each lane keeps eight copies of its byte index (commit 46567a2). No later work changed the RTL.
+RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in the flow settings (specification, sections Floorplan and RTL freeze). Two changes came after it, each with its reason from a report: each lane keeps eight copies of its byte index, from the kit-update forecast (commit 46567a2), and each SRAM has a clock gate of its own, from the power by group of release 1.1, where the SRAM clock pins drew 23.7 mW of 80.5 mW (commit afad256, runs/24-power-groups.rst). The testbench is locked at release 1.1's content, and the second change passed it unchanged, with coverage, the mutation check and `make formal`.
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Release 1.1 (run 23): one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, through both configurations, SIGNOFF PASS for both with every own check passing; its first closure is byte for byte run 16's, routed on the figures judged at run 16's global route (no overflow, ingress +49.4 ps against run 10's +38.5 ps, the same on run 23's own global-route database), and `make kit-eco` ran whole in it for the first time, its routing check finding and its repair stage clearing one M3 corner spacing with no step by hand. Hand-off views of both configurations (`make handoff`, run 23); the integration notes (doc/integration.rst) give the figures of run 23, with the pin-to-register distances by port. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
 Open:
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
-- Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved; the proofs of mutants 3 and 94 rest on an assumption on `instant_done` and on resets of two cycles or more (runs/17-mutation-survivors.rst). Sign-off's own mutation check still counts all five as survivors.
+- Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
 - The clock tree of run 16 is later and wider than run 10's (342.1 to 433.9 ps at SS, skew 91.8 ps, against 322.3 to 388.4 ps and 66.1 ps): one gated group, `u_time_base/g_stream[2].mask`, comes in about 50 ps after the mean, and the tree step balances only early groups. At the raised capacitance the ECO's latest register is at 439.7 ps, 10.3 ps inside the 450 ps limit.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
-- Cross-leaf scan hops carry one or two hold buffers each; a margin between 5 and 15 ps for them was not tried.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
 
 ## Tools
@@ -65,7 +64,8 @@ Beside it:
 - `make kit-forecast` times the routed database with the kit's extraction rules and with M2 to M7 capacitance raised by 10%, derived from the kit by `scripts/kit_capacitance.py`.
 - `make hold-buffers` counts the hold buffers of the final database by the pin their chain feeds.
 - `make stage-timing STAGE=5_1_grt` reports setup and hold of a saved stage at both corners.
-- `make formal` proves four of the mutation survivors equivalent at the block's ports (SBY; runs/17-mutation-survivors.rst).
+- `make formal` proves four of the mutation survivors equivalent at the block's ports, and the assumption on `instant_done` that one of those proofs rests on (SBY; runs/17-mutation-survivors.rst).
+- `make power-groups POWER_RUN=build/signoff/NAME` splits the power figure of a sign-off run into the clock network, registers, combinational logic by unit, buffers and macros, on that run's own workload, extraction and port loads, with leakage by Vt class at SS and TT; it fails when the groups miss sign-off's `power_mw` by more than 1%.
 
 ## Hand-off
 
