@@ -36,11 +36,17 @@ RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Release 1.1 (run 23): one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, through both configurations, SIGNOFF PASS for both with every own check passing; its first closure is byte for byte run 16's, routed on the figures judged at run 16's global route (no overflow, ingress +49.4 ps against run 10's +38.5 ps, the same on run 23's own global-route database), and `make kit-eco` ran whole in it for the first time, its routing check finding and its repair stage clearing one M3 corner spacing with no step by hand. Hand-off views of both configurations (`make handoff`, run 23); the integration notes (doc/integration.rst) give the figures of run 23, with the pin-to-register distances by port. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
+Power and area recovery after release 1.1, landed so far: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps.
+
 Open:
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
-- The clock tree of run 16 is later and wider than run 10's (342.1 to 433.9 ps at SS, skew 91.8 ps, against 322.3 to 388.4 ps and 66.1 ps): one gated group, `u_time_base/g_stream[2].mask`, comes in about 50 ps after the mean, and the tree step balances only early groups. At the raised capacitance the ECO's latest register is at 439.7 ps, 10.3 ps inside the 450 ps limit.
+- Release 1.2 (power and area recovery) is not yet declared. Its work has landed through the flow and is being measured by run 26, a `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit d329df3; the release run from a fresh clone comes after that record. Until then the figures of the targets table are release 1.1's.
+- Clock targets of the recovery at SS (latest register at most 400 ps, skew at most 70 ps over all registers, ingress port registers included): on trial tr3 at global route the registers come in from 358.6 to 428.3 ps with 69.8 ps of skew (release 1.1 at the same stage: 382.7 to 472.2 ps, 89.6 ps; runs/25-tree-and-chain-trials.rst). The latest group is the tree builder's own free-running tree (3,205 registers, 46 ps of spread by itself). The tree still comes from the tree builder: the trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew); 20 one-stage delay chains remain ahead of gates that the tree builder brings in 12 to 25 ps early.
+- The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
+- The insertion delay of `clk_media` grew from about 80 ps to 113 to 148 ps with the new tree settings, and its skew from 2 to 18 ps; not looked into. Routing usage at global route grew from 17.6% to 20.1% on trial tr2; not looked into.
+- Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
 
