@@ -196,7 +196,10 @@ foreach candidate $candidates {
 set swapped [change_in_rounds "SLVT to LVT" $changes 0]
 puts "power recovery: $swapped of [llength $changes] SLVT cells swapped for their LVT twins"
 
-# One size down, in the cell's present flavour
+# One size down, in the cell's present flavour. XOR2x1 and XNOR2x1 are no
+# targets: with about 3,200 of them, most taken down from x2 here, the
+# router left 43 M1 spacing violations at their pins that its later passes
+# did not clear (run 26), where release 1.1's 253 routed clean.
 set changes {}
 foreach candidate $candidates {
   lassign $candidate slack inst stem
@@ -204,8 +207,10 @@ foreach candidate $candidates {
   regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour
   set list [dict get $sizes "$stem $flavour"]
   set index [lsearch $list $master]
-  if {$index > 0} {
-    lappend changes [list $inst [lindex $list [expr {$index - 1}]]]
+  if {$index <= 0} continue
+  set target [lindex $list [expr {$index - 1}]]
+  if {![regexp {^XN?OR2x1_} [$target getName]]} {
+    lappend changes [list $inst $target]
   }
 }
 set smaller [change_in_rounds "one size down" $changes 1]
