@@ -129,3 +129,8 @@ Recovery trial
    census: 91860 cells, SLVT 1857 (2.02%), area 12712.5
 
 The SLVT share fell from 17.89% to 2.02% and the cell area by 2.6 um2, setup went from +45.2 to +44.8 ps at SS and hold stayed at +9.7 ps at FF. The rounds at 10 and 0 ps of guard kept 102 cells and undid 3,917, and the worst path ended 0.2 ps inside the margin, so the flow keeps only rounds at 60 and 25 ps. The trial wrote no database that went further.
+
+Registers clocked while they hold
+---------------------------------
+
+Of release 1.1's 13,804 registers, 3,370 hang on no clock gate, and 3,246 of those change their output in fewer than 5% of the workload's cycles (from the same activity, against the clock's 1.1 GHz): 1,080 in the window store, 686 in the time base, 475 in the ingress, 352 in the interpolator, 239 in the egress, 169 in the sequencer, 144 in the table store and 101 in the media domain and resets. Each draws about 0.36 uW at its clock pin (4.94 mW over 13,804 registers), so together they draw about 1.2 mW there, and perhaps as much again in the leaf buffers that clock them. The largest single group is the window SRAMs' 1,024 read data registers, which load only in the cycle after a read (4.8% of cycles). Gating them is an RTL change of the same kind as the SRAM gates, worth an estimated 0.8 mW; it was not made in this round, since the SRAM gates alone take the power well under its goal, and it stays listed in the README.
