@@ -133,4 +133,4 @@ The SLVT share fell from 17.89% to 2.02% and the cell area by 2.6 um2, setup wen
 Registers clocked while they hold
 ---------------------------------
 
-Of release 1.1's 13,804 registers, 3,370 hang on no clock gate, and 3,246 of those change their output in fewer than 5% of the workload's cycles (from the same activity, against the clock's 1.1 GHz): 1,080 in the window store, 686 in the time base, 475 in the ingress, 352 in the interpolator, 239 in the egress, 169 in the sequencer, 144 in the table store and 101 in the media domain and resets. Each draws about 0.36 uW at its clock pin (4.94 mW over 13,804 registers), so together they draw about 1.2 mW there, and perhaps as much again in the leaf buffers that clock them. The largest single group is the window SRAMs' 1,024 read data registers, which load only in the cycle after a read (4.8% of cycles). Gating them is an RTL change of the same kind as the SRAM gates, worth an estimated 0.8 mW; it was not made in this round, since the SRAM gates alone take the power well under its goal, and it stays listed in the README.
+Of release 1.1's 13,804 registers, 3,370 hang on no clock gate, and 3,246 of those change their output in fewer than 5% of the workload's cycles (from the same activity, against the clock's 1.1 GHz): 1,080 in the window store, 686 in the time base, 475 in the ingress, 352 in the interpolator, 239 in the egress, 169 in the sequencer, 144 in the table store and 101 in the media domain and resets. Each draws about 0.36 uW at its clock pin (4.94 mW over 13,804 registers), so together they draw about 1.2 mW there, and perhaps as much again in the leaf buffers that clock them. The largest single group is the window SRAMs' 1,024 read data registers, which load only in the cycle after a read (4.8% of cycles). Gating them is an RTL change of the same kind as the SRAM gates, worth an estimated 0.8 mW; it was not made in this round, and it stays listed in the README. The SRAM gates alone are expected to take about 17 mW off the SRAM clock pins, from the enable duties above, against the 4 mW that the goal asks for; run 26 measures it.

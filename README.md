@@ -46,6 +46,7 @@ Open:
 - Clock targets of the recovery at SS (latest register at most 400 ps, skew at most 70 ps over all registers, ingress port registers included): on trial tr3 at global route the registers come in from 358.6 to 428.3 ps with 69.8 ps of skew (release 1.1 at the same stage: 382.7 to 472.2 ps, 89.6 ps; runs/25-tree-and-chain-trials.rst). The latest group is the tree builder's own free-running tree (3,205 registers, 46 ps of spread by itself). The tree still comes from the tree builder: the trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew); 20 one-stage delay chains remain ahead of gates that the tree builder brings in 12 to 25 ps early.
 - The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
 - The insertion delay of `clk_media` grew from about 80 ps to 113 to 148 ps with the new tree settings, and its skew from 2 to 18 ps; not looked into. Routing usage at global route grew from 17.6% to 20.1% on trial tr2; not looked into.
+- Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round.
 - Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
