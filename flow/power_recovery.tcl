@@ -196,10 +196,10 @@ foreach candidate $candidates {
 set swapped [change_in_rounds "SLVT to LVT" $changes 0]
 puts "power recovery: $swapped of [llength $changes] SLVT cells swapped for their LVT twins"
 
-# One size down, in the cell's present flavour. XOR2x1 and XNOR2x1 are no
-# targets: with about 3,200 of them, most taken down from x2 here, the
-# router left 43 M1 spacing violations at their pins that its later passes
-# did not clear (run 26), where release 1.1's 253 routed clean.
+# One size down, in the cell's present flavour, in place. XOR2x1 and
+# XNOR2x1 are no targets: they are one site wider than their x2 twins, the
+# only such pairs in the kit, so in place they overlapped their neighbours,
+# and the router left 43 M1 spacing violations at them (run 26).
 set changes {}
 foreach candidate $candidates {
   lassign $candidate slack inst stem

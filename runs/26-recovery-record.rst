@@ -14,4 +14,4 @@ Detailed routing at 12 threads was killed by the kernel at 06:28, 78 minutes in,
     4 XOR2x2_ASAP7_75t_R R0 -> XOR2x1_ASAP7_75t_R R0
     ...
 
-The recovery had raised their number from release 1.1's 253 (239 XNOR2x1, 14 XOR2x1, all routed clean) to 3,168. The two cells are no longer downsizing targets (commit ac95dfc), and the run went on from the tree stage's database with global route, routing and finishing at 11 threads (06:33), since nothing before global route changed.
+The recovery had raised their number from release 1.1's 253 (239 XNOR2x1, 14 XOR2x1, all routed clean) to 3,168. In this kit XOR2x1 and XNOR2x1 are 0.648 um wide and their x2 twins 0.594 um, the only families whose lower drive is the wider cell, so each of those swaps, made in place, overlapped the right-hand neighbour by one site; the legalizer does not run after the recovery, and the router met the overlap as M1 spacing. The two cells are no longer downsizing targets (commit ac95dfc), and the run went on from the tree stage's database with global route, routing and finishing at 11 threads (06:33), since nothing before global route changed.
