@@ -196,10 +196,11 @@ foreach candidate $candidates {
 set swapped [change_in_rounds "SLVT to LVT" $changes 0]
 puts "power recovery: $swapped of [llength $changes] SLVT cells swapped for their LVT twins"
 
-# One size down, in the cell's present flavour, in place. XOR2x1 and
-# XNOR2x1 are no targets: they are one site wider than their x2 twins, the
-# only such pairs in the kit, so in place they overlapped their neighbours,
-# and the router left 43 M1 spacing violations at them (run 26).
+# One size down, in the cell's present flavour, in place, so the smaller
+# cell must be no wider. XOR2x1 and XNOR2x1 are one site wider than their
+# x2 twins, the only such pairs in the kit; swapped in place they overlapped
+# their neighbours, and the router left 43 M1 spacing violations at them
+# (run 26).
 set changes {}
 foreach candidate $candidates {
   lassign $candidate slack inst stem
@@ -209,7 +210,7 @@ foreach candidate $candidates {
   set index [lsearch $list $master]
   if {$index <= 0} continue
   set target [lindex $list [expr {$index - 1}]]
-  if {![regexp {^XN?OR2x1_} [$target getName]]} {
+  if {[$target getWidth] <= [$master getWidth]} {
     lappend changes [list $inst $target]
   }
 }
