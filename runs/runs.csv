@@ -23,3 +23,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 23-release,ae4d685 (fresh clone with an empty build folder),make signoff with the release bars from synthesis through both configurations,base +52.8 / kit_eco +25.7 (SS),0.0,base +4.7 / kit_eco +10.5 (FF),0,0 (one M3 corner spacing in the ECO found by the routing check and repaired by its stage),base 12715 / kit_eco 12813,91867 / 93411 placed,"SIGNOFF PASS with --release for both (29 and 30 passed), every own check passed, every figure equal to the record of runs 18 and 21; first closure byte for byte run 16's; ingress +49.4 ps at global route; 4 h 21 min; release 1.1"
 24-power-groups,8b81b54 (run 23's databases),"power by group of both configurations of release 1.1, and a recovery trial on run 23's global-route database","+45.2 to +44.8 (SS, trial at global route)",0.0,"+9.7 (FF, trial)",n/a,n/a,base 12715 / kit_eco 12813 (release 1.1),n/a,"groups add up to power_mw exactly (80.535 and 81.034 mW); SRAM clock pins 23.7 mW, clock tree 7.9 mW; SLVT 17.89% to 2.02% in the trial"
 25-tree-and-chain-trials,afad256 to d329df3 (placed database t1),"tree stage and global route, trials of the chains, the hold margin and the clock tree","+45.0 (SS, tr3 at global route)",0.0,"+7.4 (FF, tr3 at global route)",0,n/a,"12435 (tr3, global route)","87624 (tr3, global route)","tr3: SS 358.6 to 428.3 ps, skew 69.8 ps at global route; 248 scan-hop hold buffers; ingress +49.0 ps; SRAM pins 25.6 to 58.8 ps ahead"
+26-recovery-record,d329df3 then ac95dfc (fresh clone),"make signoff --record: first detailed route killed by the kernel (48.9 GB, 12 threads); global route again with the corrected recovery, detailed route at 11 threads unfinished at the stop","+45.4 (SS, second global route)",0.0,"+8.7 (FF, second global route)",0,43 M1 spacing in the killed route (XOR2x1/XNOR2x1 overlaps),12392 (second global route),87624 (global route),SLVT 1.92%; no sign-off figure yet
