@@ -16,4 +16,4 @@ Detailed routing at 12 threads was killed by the kernel at 06:28, 78 minutes in,
 
 The recovery had raised their number from release 1.1's 253 (239 XNOR2x1, 14 XOR2x1, all routed clean) to 3,168. In this kit XOR2x1 and XNOR2x1 are 0.648 um wide and their x2 twins 0.594 um, the only families whose lower drive is the wider cell, so each of those swaps, made in place, overlapped the right-hand neighbour by one site; the legalizer does not run after the recovery, and the router met the overlap as M1 spacing. The two cells are no longer downsizing targets (commit ac95dfc), and the run went on from the tree stage's database with global route, routing and finishing at 11 threads (06:33), since nothing before global route changed.
 
-The second global route gave, after the recovery: 14,315 SLVT cells swapped, 2,546 cells one size down, SLVT 1.92%, 12,392.4 um2 of cells (before the recovery 12,473.0 um2), setup +45.4 ps at SS and hold +8.7 ps at FF. Its detailed route started at 06:48 at 11 threads; its first pass ended at 31,180 violations (the killed route's: 32,088), and it was still in its second pass at 07:40, when this record was written, so no figure of the recovery is measured at sign-off yet. What remains of the run is its first closure's finishing, checks and sign-off with ``--record``, the kit-update ECO, and the ECO's checks and sign-off with ``--record``.
+The second global route gave, after the recovery: 14,315 SLVT cells swapped, 2,546 cells one size down, SLVT 1.92%, 12,392.4 um2 of cells (before the recovery 12,473.0 um2), setup +45.4 ps at SS and hold +8.7 ps at FF. Its detailed route started at 06:48 at 11 threads; its first pass ended at 31,180 violations (the killed route's: 32,088), and it was still in its second pass at 07:41, when it was stopped to leave the machine to the last CI dry run of this round, so no figure of the recovery is measured at sign-off yet. What remains of the run is its first closure's finishing, checks and sign-off with ``--record``, the kit-update ECO, and the ECO's checks and sign-off with ``--record``.
