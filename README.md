@@ -42,8 +42,8 @@ Open:
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
-- Release 1.2 (power and area recovery) is not yet declared, and the recovery's figures are not yet recorded. Run 26, a `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, lost its first detailed route to the machine's memory on 43 M1 spacing violations at XOR2 and XNOR2 cells that the recovery had taken down to x1 (runs/26-recovery-record.rst); in this kit those x1 cells are one site wider than their x2 twins, so the in-place swap overlapped a neighbour, and the recovery now takes no cell to a wider one (commits ac95dfc and 83521cf). The run went on from its tree-stage database and was still in detailed routing at the end of this round, so none of the recovery's targets (power, cell area, clock at SS, hold buffers, hold at FF, the ECO's conditions) is yet measured at sign-off. Until a record run and then a release run from a fresh clone have passed, the figures of the targets table are release 1.1's.
-- Clock targets of the recovery at SS (latest register at most 400 ps, skew at most 70 ps over all registers, ingress port registers included): on trial tr3 at global route the registers come in from 358.6 to 428.3 ps with 69.8 ps of skew (release 1.1 at the same stage: 382.7 to 472.2 ps, 89.6 ps; runs/25-tree-and-chain-trials.rst). The latest group is the tree builder's own free-running tree (3,205 registers, 46 ps of spread by itself). The tree still comes from the tree builder: the trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew); 20 one-stage delay chains remain ahead of gates that the tree builder brings in 12 to 25 ps early.
+- Release 1.2 (power and area recovery) is not yet declared. Run 26 (``make signoff``'s steps with ``--record`` on a fresh clone, finished from its route stage at commit 77f9018; runs/26-recovery-record.rst) measured the recovery at sign-off: `power_mw` 62.289 mW in the first closure and 62.797 mW in the ECO (goals 76.5 and 77.0), cell area 12,393.0 and 12,506.9 um2 (goals 12,715.4 and 12,812.5), SLVT 1.92% in both, `clk` at SS 322.6 to 386.1 ps with 63.4 ps of skew and 327.5 to 396.9 ps with 69.5 ps (targets 400 and 70), first closure SIGNOFF PASS (28 passed). Two of the job's margins are missed there: worst setup at SS +42.9 ps in the first closure (at least 47.8 ps kept from release 1.1's +52.8; two endpoints under it) and +18.7 ps in the ECO (at least 20.7 ps); and the ECO's legalization moved two unchanged cells, so the ECO's sign-off fails its `frozen` check. A Vt-only restore on the routed database, ahead of the fill step, is the next change. Power by group, hold buffers by class and the ingress check at global route were not measured on run 26. Until a record run and a release run from a fresh clone pass, the figures of the targets table are release 1.1's.
+- Clock targets of the recovery at SS: met at sign-off in run 26 (above); at global route the same tree read 358.6 to 428.3 ps (trial tr3, runs/25-tree-and-chain-trials.rst). The tree still comes from the tree builder: the trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew); 20 one-stage delay chains remain ahead of gates that the tree builder brings in 12 to 25 ps early.
 - The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
 - The insertion delay of `clk_media` grew from about 80 ps to 113 to 148 ps with the new tree settings, and its skew from 2 to 18 ps; not looked into. Routing usage at global route grew from 17.6% to 20.1% on trial tr2; not looked into.
 - Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round.
