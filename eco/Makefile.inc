@@ -4,13 +4,17 @@ KIT_ECO_FROM         ?= base
 KIT_ECO_VARIANT      := kit_eco
 KIT_ECO_CORES        ?= 12
 KIT_ECO_SETUP_MARGIN ?= 20
+# Setup target of the routed ECO, at the raised extraction: release 1.1's
+# ECO signed off at +25.7 ps at SS.
+KIT_ECO_ROUTED_SETUP_TARGET ?= 26
 KIT_ECO_FROM_DIR     := $(FLOW_WORK)/results/asap7/dsd2pcm/$(KIT_ECO_FROM)
 KIT_ECO_DIR          := $(FLOW_WORK)/results/asap7/dsd2pcm/$(KIT_ECO_VARIANT)
 
 # The ECO's estimates and the final extraction use the raised capacitance.
 KIT_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(KIT_ECO_VARIANT) \
 	LAYER_PARASITICS_FILE=$(CURDIR)/eco/parasitics.tcl \
-	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules KIT_DIR=$(KIT_DIR)
+	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules KIT_DIR=$(KIT_DIR) \
+	ROUTED_SETUP_TARGET=$(KIT_ECO_ROUTED_SETUP_TARGET)
 
 .PHONY: kit-files kit-eco kit-eco-run kit-eco-changes
 
@@ -27,8 +31,9 @@ KIT_ECO_INPUTS := $(addprefix $(KIT_ECO_FROM_DIR)/,6_final.odb 6_final.sdc 1_2_y
 		1_synth.sdc clock_period.txt scan_chains.txt) \
 	$(addprefix $(KIT_DIR)/,banned.txt rcx_patterns.rules setRC.tcl) \
 	eco/kit_eco.tcl eco/parasitics.tcl flow/eco_route.tcl flow/route_repair.tcl flow/routing_nets.py flow/hold_repair.tcl flow/config.mk \
-	flow/final_report.tcl eco/banned_cells.py scripts/kit_capacitance.py
+	flow/final_report.tcl flow/setup_margin.tcl eco/banned_cells.py scripts/kit_capacitance.py
 KIT_ECO_SETTINGS := KIT_ECO_FROM=$(KIT_ECO_FROM) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
+	KIT_ECO_ROUTED_SETUP_TARGET=$(KIT_ECO_ROUTED_SETUP_TARGET) \
 	$(foreach name,SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FUNCTIONAL_HOLD_MARGIN SCAN_HOP_HOLD_MARGIN \
 		LEGALIZER_REACH FILL_CELLS,$(name)=$($(name))) DONT_USE_CELLS=$(FLOW_DONT_USE)
 KIT_ECO_STAMP := $(KIT_ECO_DIR)/kit_eco.stamp

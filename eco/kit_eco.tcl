@@ -176,18 +176,114 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 2. Legalize only what is new or grew; the rest is locked. A cell no wider
-# than before fits where it stood, as does the main gate of each split.
+# 2. Legalize only what is new. Every cell of the start database keeps its
+# place, as sign-off's frozen placement check asks. A cell that repair made
+# wider keeps its origin where the sites to its right are free; otherwise it
+# takes the SLVT twin of its start cell, which has the start cell's
+# footprint, or the start cell itself where the twin is barred. A cell
+# whose start cell is banned (the main gate of a split) and that does not
+# fit is left to the legalizer, and counted. In run 26
+# the legalizer moved two such cells, a BUFx3 made BUFx4f and an INVx1 made
+# INVx2, and the frozen check failed.
+proc kit_fit_grown_cells {before} {
+  set block [ord::get_db_block]
+  set fixed {}
+  set spans {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status eq "NONE" || $status eq "UNPLACED"} continue
+    if {![dict exists $before $name] && $status ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      # A cell of the start database by its start width: one that grew
+      # into its neighbour is the one that does not fit.
+      set width [expr {[$box xMax] - [$box xMin]}]
+      if {[dict exists $before $name]} {
+        set width [[kit_master [lindex [dict get $before $name] 0]] getWidth]
+      }
+      dict lappend spans [$box yMin] [list [$box xMin] [expr {[$box xMin] + $width}] $name]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set kept 0
+  set changed 0
+  set unfit {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set was [kit_master [lindex [dict get $before $name] 0]]
+    set master [$inst getMaster]
+    if {[$master getWidth] <= [$was getWidth]} continue
+    lassign [$inst getLocation] x y
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set fits 0
+    foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+      if {[lindex $row 0] <= $x && $x_end <= [lindex $row 1]} {
+        set fits 1
+      }
+    }
+    foreach span [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] {
+      lassign $span x0 x1 other
+      if {$other ne $name && $x0 < $x_end && $x < $x1} {
+        set fits 0
+      }
+    }
+    foreach box $fixed {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $x_end && $x < $x1 && $y0 < $y_end && $y < $y1} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      incr kept
+      continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [$was getName] _SL]]
+    if {$twin eq "NULL" || [$twin getName] in $::banned || [$twin getWidth] != [$was getWidth]} {
+      set twin $was
+    }
+    if {[$twin getName] in $::banned} {
+      puts "kit_eco: $name [$master getName] does not fit in place and its start cell is banned; the legalizer places it"
+      dict set unfit $name 1
+      continue
+    }
+    puts "kit_eco: $name [$master getName] does not fit in place, [$twin getName] instead"
+    $inst swapMaster $twin
+    incr changed
+  }
+  puts "kit_eco: $kept wider cells fit in place, $changed went back to their start footprint,\
+    [dict size $unfit] left to the legalizer"
+  return $unfit
+}
+
 proc legalize_new_cells {before} {
+  set unfit [kit_fit_grown_cells $before]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [dict get $before $name] was x y
-    if {[list $x $y] eq [$inst getLocation] && [[$inst getMaster] getWidth] <= [[kit_master $was] getWidth]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"
+        || [dict exists $unfit $name]} continue
+    lassign [dict get $before $name] was x y orient
+    if {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      puts "kit_eco: $name left its start place, and goes back"
+      $inst setOrient $orient
+      $inst setLocation $x $y
     }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   detailed_placement
   foreach inst $locked {

@@ -135,4 +135,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # Final report
 
+# The hook restores setup margin by threshold voltage on the extracted
+# routes (setup_margin.tcl). Extraction in the final step gave +42.9 ps at
+# the slow corner on run 26's first closure, as sign-off at SS did, against
+# release 1.1's +52.8 ps; the target is that figure. The kit-update ECO
+# passes its own target. A swap stands only if the cell's hold slack stays
+# at 5 ps, the flow's HOLD_SLACK_MARGIN, or where it was below, no lower.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export ROUTED_SETUP_TARGET = 53
+export ROUTED_HOLD_FLOOR   = 5
