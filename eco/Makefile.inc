@@ -31,7 +31,7 @@ KIT_ECO_INPUTS := $(addprefix $(KIT_ECO_FROM_DIR)/,6_final.odb 6_final.sdc 1_2_y
 		1_synth.sdc clock_period.txt scan_chains.txt) \
 	$(addprefix $(KIT_DIR)/,banned.txt rcx_patterns.rules setRC.tcl) \
 	eco/kit_eco.tcl eco/parasitics.tcl flow/eco_route.tcl flow/route_repair.tcl flow/routing_nets.py flow/hold_repair.tcl flow/config.mk \
-	flow/final_report.tcl flow/setup_margin.tcl eco/banned_cells.py scripts/kit_capacitance.py
+	flow/final_report.tcl flow/setup_margin.tcl flow/setup_margin_run.tcl eco/banned_cells.py scripts/kit_capacitance.py
 KIT_ECO_SETTINGS := KIT_ECO_FROM=$(KIT_ECO_FROM) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
 	KIT_ECO_ROUTED_SETUP_TARGET=$(KIT_ECO_ROUTED_SETUP_TARGET) \
 	$(foreach name,SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FUNCTIONAL_HOLD_MARGIN SCAN_HOP_HOLD_MARGIN \

@@ -7,4 +7,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Setup margin by threshold voltage on the routed layout
 source [file join [file dirname [file normalize [info script]]] setup_margin.tcl]
-setup_margin_restore $::env(RESULTS_DIR)/6_setup_margin.spef
+setup_margin_apply

@@ -14,6 +14,15 @@
 # below ROUTED_HOLD_FLOOR, or lower still where it was already below it.
 # Rounds repeat on the new timing until no path is under the target or no
 # cell is left to swap.
+#
+# Extraction drops the router's patches from the database it reads, and the
+# kit-update ECO of run 27 then failed sign-off's routing check with
+# thousands of spacing and area violations. So the extraction and the choice
+# of cells run in an OpenROAD session of their own (setup_margin_run.tcl) on
+# a copy of the database, and the final step only swaps the cells that it
+# names, on the database whose wires it writes.
+
+set ::setup_margin_dir [file dirname [file normalize [info script]]]
 
 proc setup_margin_usable {master} {
   set name [$master getName]
@@ -83,8 +92,9 @@ proc setup_margin_worst {} {
 }
 
 # Extracts the routed layout with the rules in RCX_RULES, then swaps in
-# rounds. The extraction goes to spef, which the caller may read again.
-proc setup_margin_restore {spef} {
+# rounds, and writes the swaps kept to the file swaps, one cell and its
+# new master a line.
+proc setup_margin_restore {spef swaps_file} {
   set target $::env(ROUTED_SETUP_TARGET)
   set floor $::env(ROUTED_HOLD_FLOOR)
   set block [ord::get_db_block]
@@ -138,4 +148,56 @@ proc setup_margin_restore {spef} {
   }
   puts "setup margin: $total cells to SLVT in all"
   report_check_types -max_slew -max_capacitance -violators
+  set file [open $swaps_file w]
+  foreach name [lsort [dict keys $tried]] {
+    set inst [$block findInst $name]
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      puts $file "$name\t[[$inst getMaster] getName]"
+    }
+  }
+  close $file
+}
+
+# In the final step: the database goes to a file, a second session chooses
+# the cells, and they are swapped here.
+proc setup_margin_apply {} {
+  set results $::env(RESULTS_DIR)
+  set copy $results/6_setup_margin.odb
+  set swaps_file $results/6_setup_margin.txt
+  set log $::env(LOG_DIR)/6_setup_margin.log
+  file delete -force $copy $swaps_file
+  write_db $copy
+  set script [file join $::setup_margin_dir setup_margin_run.tcl]
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $script >& $log} message]} {
+    error "setup margin: the session on $copy failed ($message), see $log"
+  }
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "setup margin:*" $line]} {
+      puts $line
+    }
+  }
+  close $file
+  if {![file isfile $swaps_file]} {
+    error "setup margin: no $swaps_file"
+  }
+  set file [open $swaps_file]
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"
+        || [$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "setup margin: cannot swap $name to $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $file
+  file delete -force $copy
+  puts "setup margin: $count cells swapped in the final database"
 }
