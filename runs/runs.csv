@@ -25,3 +25,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 25-tree-and-chain-trials,afad256 to d329df3 (placed database t1),"tree stage and global route, trials of the chains, the hold margin and the clock tree","+45.0 (SS, tr3 at global route)",0.0,"+7.4 (FF, tr3 at global route)",0,n/a,"12435 (tr3, global route)","87624 (tr3, global route)","tr3: SS 358.6 to 428.3 ps, skew 69.8 ps at global route; 248 scan-hop hold buffers; ingress +49.0 ps; SRAM pins 25.6 to 58.8 ps ahead"
 26-recovery-record,d329df3 then ac95dfc (fresh clone),"make signoff --record: first detailed route killed by the kernel (48.9 GB, 12 threads); global route again with the corrected recovery, detailed route at 11 threads unfinished at the stop","+45.4 (SS, second global route)",0.0,"+8.7 (FF, second global route)",0,43 M1 spacing in the killed route (XOR2x1/XNOR2x1 overlaps),12392 (second global route),87624 (global route),SLVT 1.92%; no sign-off figure yet
 26-recovery-record-final,"77f9018 (same clone, resumed from the route stage)","first closure and kit-update ECO, checks and sign-off with --record","+42.9 (SS, sign-off base); +18.7 (ECO)",0.0,"+4.6 (FF, base); +8.9 (ECO)",0,0,12393 (base); 12507 (ECO),87624 (base); 89219 (ECO),base SIGNOFF PASS but setup 4.9 ps under the 47.8 ps margin; ECO SIGNOFF FAIL on frozen placement (2 cells moved); power 62.289 / 62.797 mW; clk SS 386.1/63.4 and 396.9/69.5 ps
+27-margin-record,6038678 then 12ed5c2 (run 26 clone resumed from its routed first closure),"final steps with the setup margin step, closure check, kit-update ECO, checks and sign-off with --record","+53.2 (SS, sign-off base); +30.8 (ECO)",0.0,"+4.6 (FF, base); +8.9 (ECO)",0,0,12393 (base); 12506 (ECO),87639 (base); 89231 (ECO),"SIGNOFF PASS both, every own check passed; power 62.293 / 62.803 mW; SLVT 2.00 / 2.05%; clk SS 386.1/63.4 and 395.0/65.4 ps; scan-hop hold buffers 248 / 257; first form of the setup step dropped the router patches (routing check failed), fixed in 12ed5c2"

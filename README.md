@@ -10,25 +10,28 @@ The picture is the routed first closure of run 16, whose final database run 23 r
 
 The block exists in two configurations. The first closure is the flow's own result (variant `base`). The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO).
 
-The figures below are release 1.1's: run 23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit ae4d685 with an empty build folder, which built both configurations and gave SIGNOFF PASS with the release bars for each (runs/23-release.rst). Every figure it measured equals the record that runs 18 (first closure, commit b370b7f) and 21 (kit-update ECO, commit ca41a34) wrote to runs/signoff.csv. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
+The figures below are run 27's: the record run of the power and area recovery (release 1.2's work), resumed in run 26's fresh clone from its routed first closure with the rest of `make signoff`'s recipe at commit 12ed5c2, which gave SIGNOFF PASS for both configurations with every own check passing and wrote its figures to runs/signoff.csv (runs/27-margin-record.rst, with before-and-after tables against release 1.1). Release 1.2 is not declared yet: its release run from a fresh clone has not run. Release 1.1's figures are in runs/23-release.rst. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
 
-| Target | Specification | First closure (run 23) | Kit-update ECO (run 23) |
+| Target | Specification | First closure (run 27) | Kit-update ECO (run 27) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 909 ps, setup and hold met in both modes at SS, TT and FF | setup +52.8 ps at SS, hold +4.7 ps at FF | setup +25.7 ps at SS, hold +10.5 ps at FF, at the raised capacitance |
-| Port registers | within 20 um of their pins | 4.3 to 15.3 um, median 9.3 um (all 133 stream ports; by port in the integration notes, section Pins) | 4.3 to 15.3 um, median 9.3 um |
-| Ingress | 292 ps from pin to capture register | setup +56.8 ps at SS | setup +25.7 ps at SS (its worst path, `s_axis_tdata[57]`) |
-| `m_axis_tready` | 472 ps from pin | 378.2 ps used at SS | 418.3 ps used at SS |
+| Core clock at SS 0.63 V 100 C | 909 ps, setup and hold met in both modes at SS, TT and FF | setup +53.2 ps at SS, hold +4.6 ps at FF | setup +30.8 ps at SS, hold +8.9 ps at FF, at the raised capacitance |
+| Port registers | within 20 um of their pins | 4.3 to 15.9 um, median 9.6 um (all 133 stream ports) | 4.3 to 15.9 um, median 9.6 um |
+| Ingress | 292 ps from pin to capture register | +57.8 ps at the slow corner (port check); +49.0 ps at global route | +34.8 ps at the slow corner (port check) |
+| `m_axis_tready` | 472 ps from pin | 370.1 ps used at SS | 414.0 ps used at SS |
 | Instants per second | at least 352,800 | 494,876 (instant_cycles 2,223) | 494,876 |
-| Outline | die at most 55,019.1 um2, core aspect 1.49 to 1.51 | core 281.88 x 187.92 um (aspect 1.50), die 286.20 x 192.24 um (55,019.1 um2), utilization 56.0% | unchanged, utilization 56.2% |
-| SLVT share | at most 35% | 17.89% | 17.87% |
-| IR drop | at most 2.5% | VSS 1.46%, VDD 1.02% at 80.54 mW (estimates) | VSS 1.47%, VDD 1.03% at 81.03 mW (estimates) |
-| Slew | Liberty's 320 ps | no pin over, worst 286.8 ps at SS | no pin over, worst 256.9 ps at SS |
-| Clock `clk` at SS | insertion at most 450 ps, skew at most 100 ps | registers 342.1 to 433.9 ps, skew 91.8 ps | registers 351.5 to 439.7 ps, skew 88.2 ps |
+| Outline | die at most 55,019.1 um2, core aspect 1.49 to 1.51 | core 281.88 x 187.92 um (aspect 1.50), die 286.20 x 192.24 um (55,019.1 um2), utilization 55.4% | unchanged, utilization 55.6% |
+| Power (`power_mw`) | recovery goal: at most 76.5 and 77.0 mW, 5% under release 1.1 | 62.293 mW (estimate) | 62.803 mW (estimate) |
+| Cell area | recovery goal: at most release 1.1's 12,715.4 and 12,812.5 um2 | 12,393.0 um2 | 12,506.5 um2 |
+| SLVT share | at most 35% | 2.00% | 2.05% |
+| IR drop | at most 2.5% | VSS 1.16%, VDD 0.83% (estimates) | VSS 1.16%, VDD 0.85% (estimates) |
+| Slew | Liberty's 320 ps | no pin over, worst 304.5 ps at SS | no pin over, worst 301.0 ps at SS |
+| Clock `clk` at SS | insertion at most 450 ps, skew at most 100 ps; recovery limits 400 and 70 ps | registers 322.6 to 386.1 ps, skew 63.4 ps | registers 329.7 to 395.0 ps, skew 65.4 ps |
 | SRAM clock pins | ahead of their first capturing register | at SS, TT and FF | at SS, TT and FF |
-| Banned cells (kit update) | none after the ECO | counted by the census, at most 8% | 0 |
-| Changed cells (ECO) | at most 10%, no macro or pin moved |  | 2,864 of 91,867 (3.12%), no cell of the first closure moved |
-| Size | about 92,000 cells (corrected from 50,000) | 93,977 synthesized, 91,867 routed | 93,411 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed), run 23; recorded by run 18 | SIGNOFF PASS with the release bars (30 passed), run 23; recorded by run 21 |
+| Hold buffers on scan hops | recovery goal: at most half of release 1.1's 4,017 and 4,140 | 248 | 257 |
+| Banned cells (kit update) | none after the ECO | 1,308 counted by the census (1.49%, at most 8%) | 0 |
+| Changed cells (ECO) | at most 10%, no macro or pin moved |  | 2,942 of 87,639 (3.36%), no cell of the first closure moved |
+| Size | about 92,000 cells (corrected from 50,000) | 94,001 synthesized, 87,639 routed | 89,231 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), run 27, recorded | SIGNOFF PASS (29 passed), run 27, recorded |
 
 ## State
 
@@ -36,17 +39,17 @@ RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Release 1.1 (run 23): one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, through both configurations, SIGNOFF PASS for both with every own check passing; its first closure is byte for byte run 16's, routed on the figures judged at run 16's global route (no overflow, ingress +49.4 ps against run 10's +38.5 ps, the same on run 23's own global-route database), and `make kit-eco` ran whole in it for the first time, its routing check finding and its repair stage clearing one M3 corner spacing with no step by hand. Hand-off views of both configurations (`make handoff`, run 23); the integration notes (doc/integration.rst) give the figures of run 23, with the pin-to-register distances by port. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
-Power and area recovery after release 1.1, landed so far: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps.
+Power and area recovery after release 1.1, landed so far: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps. Since run 26: a setup step on the routed layout in the final step (`flow/setup_margin.tcl`), which extracts a copy of the database in a session of its own and puts every combinational cell of a path under release 1.1's setup figure on its SLVT twin of the same footprint, with no wire or place changed (69 cells in the first closure, 33 in the ECO, run 27); and in the kit-update ECO every start cell keeps its place, a cell that repair made wider going back to its start footprint where it does not fit. Run 27 recorded both configurations with SIGNOFF PASS and every own check passing: power 62.293 and 62.803 mW, cell area 12,393.0 and 12,506.5 um2, setup +53.2 and +30.8 ps at SS, hold +4.6 and +8.9 ps at FF, SLVT 2.00% and 2.05%, `clk` at SS up to 386.1 and 395.0 ps with 63.4 and 65.4 ps of skew, 248 and 257 hold buffers on scan hops (release 1.1: 4,017 and 4,140), clock network power 18.3 and 18.5 mW at TT against 35.5 and 35.7 mW (runs/27-margin-record.rst).
 
 Open:
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
-- Release 1.2 (power and area recovery) is not yet declared. Run 26 (``make signoff``'s steps with ``--record`` on a fresh clone, finished from its route stage at commit 77f9018; runs/26-recovery-record.rst) measured the recovery at sign-off: `power_mw` 62.289 mW in the first closure and 62.797 mW in the ECO (goals 76.5 and 77.0), cell area 12,393.0 and 12,506.9 um2 (goals 12,715.4 and 12,812.5), SLVT 1.92% in both, `clk` at SS 322.6 to 386.1 ps with 63.4 ps of skew and 327.5 to 396.9 ps with 69.5 ps (targets 400 and 70), first closure SIGNOFF PASS (28 passed). Two of the job's margins are missed there: worst setup at SS +42.9 ps in the first closure (at least 47.8 ps kept from release 1.1's +52.8; two endpoints under it) and +18.7 ps in the ECO (at least 20.7 ps); and the ECO's legalization moved two unchanged cells, so the ECO's sign-off fails its `frozen` check. A Vt-only restore on the routed database, ahead of the fill step, is the next change. Power by group, hold buffers by class and the ingress check at global route were not measured on run 26. Until a record run and a release run from a fresh clone pass, the figures of the targets table are release 1.1's.
-- Clock targets of the recovery at SS: met at sign-off in run 26 (above); at global route the same tree read 358.6 to 428.3 ps (trial tr3, runs/25-tree-and-chain-trials.rst). The tree still comes from the tree builder: the trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew); 20 one-stage delay chains remain ahead of gates that the tree builder brings in 12 to 25 ps early.
+- Release 1.2 (power and area recovery) is not yet declared: run 27 recorded the figures, resumed from run 26's routed first closure, and the release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder), `make handoff` on its databases and the integration notes' update have not run. Until then release 1.1 (commit ae4d685) is the released block, and the integration notes give its figures.
+- Clock tree by structure: the recovery's clock targets at SS are met at sign-off (run 27, above), but the tree still comes from the tree builder with the register gates at their registers' centroids, the SRAM gates at their macro pins and no dummy loads. The trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew; runs/25-tree-and-chain-trials.rst); 20 one-stage delay chains (46 buffers) remain ahead of gates that the tree builder brings in 12 to 25 ps early.
 - The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
-- The insertion delay of `clk_media` grew from about 80 ps to 113 to 148 ps with the new tree settings, and its skew from 2 to 18 ps; not looked into. Routing usage at global route grew from 17.6% to 20.1% on trial tr2; not looked into.
-- Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round.
+- The insertion delay of `clk_media` grew from 78.9 ps to 116.7 ps at SS and its skew from 3.4 to 15.8 ps: its tree has release 1.1's shape (one root and eight leaf buffers over 98 registers), but the media registers and their leaf buffers now lie at y = 19 to 51 um against 5 to 10 um, for about 400 um of tree wire against 125 um (run 27). Routed wire grew from 640,139 to 735,895 um (+15%), mostly in the window store (+31 mm), on the nets that carry a scan hop (+27 mm), in the time base (+19 mm) and the table store (+12 mm), and routing usage at global route from 17.6% to 20.2%. The cause of both in the placement was not found. Worst slew rose from 286.8 to 304.5 ps at SS (limit 320 ps), not looked into.
+- Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round: an RTL change would need the locked testbench, coverage, mutation and formal runs and a new record, and the power goal is met with 14 mW to spare without it.
 - Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
@@ -65,7 +68,7 @@ It regenerates the tables and compares them, runs the four-state simulation, run
 
     make signoff
 
-It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow), then runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
+It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow); the final step of each configuration first puts the combinational cells of paths under the setup target on their SLVT twins of the same footprint, chosen on an extraction of a copy of the routed database in a session of its own (`flow/setup_margin.tcl`, 53 ps in the first closure and 26 ps in the kit-update ECO, release 1.1's figures). Then it runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
 
 Beside it:
 - `make kit-forecast` times the routed database with the kit's extraction rules and with M2 to M7 capacitance raised by 10%, derived from the kit by `scripts/kit_capacitance.py`.
