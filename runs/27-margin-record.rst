@@ -222,5 +222,6 @@ Notes
 
 - Worst slew rose to 304.5 and 301.0 ps at SS (limit 320 ps, the flow's repair aims 20% under it). The worst pins are ``u_ingress/_3584_/B`` and ``u_window_store/place10388/A``; they were not looked into.
 - The run was resumed from a saved stage, with the final steps run twice; the release run from a fresh clone is still to come.
+- ``make handoff`` ran on this run's databases in the same clone (18:45 to 19:15) as a trial of the release's hand-off step, and its checks passed (``handoff check: 11 views of base complete`` and ``12 views of kit_eco complete``; the ECO has the list of changed instances besides). The views are not the release's and are not given out.
 - Wire length: 735,895 and 736,944 um against 640,139 and 641,391 um in release 1.1 (+15%). A count of the routed wire by net class and driving unit on run 23's and run 27's first closures (a script outside the project, on each final database) put +31 mm in the window store, +19 mm in the time base, +12 mm in the table store, about +17 mm over the eight lanes, +6 mm on the clock nets and +27 mm on the nets that carry a scan hop; the cause in the placement was not found.
 - ``clk_media``: its tree has the same shape as in release 1.1 (one root and eight leaf buffers over 98 registers), but its leaf buffers stand at y = 19 to 51 um against 5 to 10 um, so its wire is about 400 um against 125 um, and its insertion at SS is 116.7 ps against 78.9 ps (same count on the two databases). Why the media registers now spread further from their pin was not found.
