@@ -31,8 +31,12 @@ log_cmd write_verilog -remove_cells [find_physical_only_masters] $out/dsd2pcm.v
 # Parasitics
 
 # The kit has one rules model for every corner, so the three corners get
-# copies of one extraction.
-source $::env(PRE_FINAL_REPORT_TCL)
+# copies of one extraction. M8 and M9 get the extraction rules' resistance,
+# as in the final step. The final step's hook itself is not sourced here:
+# it also runs the setup step, which rewrites that step's files beside the
+# database and swaps cells in this session.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $rules
 log_cmd write_spef $out/dsd2pcm_slow.spef
