@@ -1,7 +1,7 @@
 dsd2pcm integration notes
 =========================
 
-dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter, hardened as one flat block in ASAP7 for a 1.1 GHz core clock. It takes DSD payload, time stamps and configuration from the network engine over a 64-bit AXI4-Stream and sends 24-bit PCM to the audio packetizer over a second one, at output instants set by the media clock. Its function and port behaviour are given in the dsd2pcm specification and the dsd2pcm interface. The figures here come from run 23, the release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ae4d685 with an empty build folder, which built the first closure and the kit-update ECO and signed both off with the release bars. Every figure that it measured equals the record of runs 18 and 21, the earlier sign-offs of the two configurations. Each figure names its run.
+dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter, hardened as one flat block in ASAP7 for a 1.1 GHz core clock. It takes DSD payload, time stamps and configuration from the network engine over a 64-bit AXI4-Stream and sends 24-bit PCM to the audio packetizer over a second one, at output instants set by the media clock. Its function and port behaviour are given in the dsd2pcm specification and the dsd2pcm interface. The figures here come from run 28, the release run of release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 68ff2bb with an empty build folder, which built the first closure and the kit-update ECO and signed both off with the release bars. Every figure that it measured equals the record of run 27, the earlier sign-off of both configurations. Each figure names its run.
 
 Block
 -----
@@ -18,13 +18,13 @@ Block
    * - Macros
      - four fakeram7_256x256 (window store, W0 to W3) and four fakeram_256x128 (partial-sum tables, T0 to T3)
    * - Standard cells
-     - 91,867 routed, 12,715.4 um2 of cell area, 56.0% core utilization (run 23)
+     - 87,639 routed, 12,393.0 um2 of cell area, 55.4% core utilization (run 28)
    * - Signal layers
      - M2 to M7 (M1 carries the cell pins and rails)
    * - Supply layers
      - M1 and M2 rails, M5 to M7 straps, and the M8/M9 mesh. The top supply layer is M9.
    * - Power
-     - 80.54 mW with the testbench workload's activity (run 23, estimate)
+     - 62.29 mW with the testbench workload's activity (run 28, estimate)
 
 The outline was fixed at RTL freeze and stands in the flow settings (the specification, section Floorplan). The eight macros stand in one row flush with the north core edge, from west to east W0 W1 W2 W3 T0 T1 T2 T3, in facing pairs whose west macro is mirrored (MY). The logic fills the band below the row, with the ingress by the west edge and the egress by the east edge. Signals use M2 to M7 across the whole core and the supply mesh covers M8 and M9, so no layer is set aside for chip wiring over the block. The LEF abstract gives the obstructions layer by layer.
 
@@ -72,7 +72,7 @@ Pins
 
 The regions are set by pin constraints ahead of pin placement. The pin placer then puts the pins inside them on the asap7 platform's pin layers, which the flow keeps: M4 on the west and east edges and M5 on the south edge, as the LEF abstract of ``make handoff`` shows. The flow sets no pin pitch and no run records one, so the exact pin positions must be taken from the LEF abstract. The supply pins are the VDD and VSS straps of the M8/M9 mesh (see Supply and IR drop).
 
-The stream port registers stand by their pins, as the specification's ingress budget asks (section Budgets at the slow corner): the register that captures each ``s_axis`` input and the one that drives ``s_axis_tready`` and each ``m_axis`` output. The layout check ``port_registers`` of run 23 measured each distance from the pin's centre to the register's data pin, against the limit of 20 um. The figures are the same in both configurations, since the kit-update ECO moved no cell; the hold buffers between each pin and its register differ.
+The stream port registers stand by their pins, as the specification's ingress budget asks (section Budgets at the slow corner): the register that captures each ``s_axis`` input and the one that drives ``s_axis_tready`` and each ``m_axis`` output. The layout check ``port_registers`` of run 28 measured each distance from the pin's centre to the register's data pin, against the limit of 20 um. The figures are the same in both configurations, since the kit-update ECO moved no cell; the hold buffers between each pin and its register differ.
 
 .. list-table::
    :header-rows: 1
@@ -81,28 +81,28 @@ The stream port registers stand by their pins, as the specification's ingress bu
      - Pin to register
      - Hold buffers, first closure / ECO
    * - ``s_axis_tdata[63:0]``
-     - 4.3 to 15.3 um, median 9.6 um
-     - 128 / 160 (two on each bit in the first closure)
+     - 4.9 to 15.3 um, median 9.9 um
+     - 135 / 160
    * - ``s_axis_tvalid``
-     - 13.9 um
-     - 2 / 2
+     - 6.3 um
+     - 2 / 3
    * - ``s_axis_tlast``
-     - 13.9 um
-     - 2 / 2
+     - 5.5 um
+     - 2 / 3
    * - ``s_axis_tready``
-     - 10.7 um
+     - 15.9 um
      - 0 / 0
    * - ``m_axis_tdata[63:0]``
-     - 4.4 to 13.6 um, median 9.0 um
+     - 4.3 to 14.2 um, median 9.2 um
      - 0 / 0
    * - ``m_axis_tvalid``
-     - 6.0 um
+     - 5.9 um
      - 0 / 0
    * - ``m_axis_tlast``
-     - 4.6 um
+     - 4.5 um
      - 0 / 0
 
-Over all 133 ports the registers stand 4.3 to 15.3 um from their pins (median 9.3 um). The first closure of release 1.0 had them 24.6 to 127.2 um away. ``m_axis_tready`` is used in the same cycle and has no port register; its path to the output registers' enables uses 378.2 ps of its 472 ps budget at SS in the first closure and 418.3 ps in the ECO (run 23). In run 23 sign-off's port check found every port meeting the logic through a buffer, and each ``scan_in`` and ``scan_out`` pin has a buffer of its own beside it.
+Over all 133 ports the registers stand 4.3 to 15.9 um from their pins (median 9.6 um). The first closure of release 1.0 had them 24.6 to 127.2 um away. ``m_axis_tready`` is used in the same cycle and has no port register; its path to the output registers' enables uses 370.1 ps of its 472 ps budget at SS in the first closure and 414.0 ps in the ECO (run 28). In run 28 sign-off's port check found every port meeting the logic through a buffer, and each ``scan_in`` and ``scan_out`` pin has a buffer of its own beside it.
 
 Clocks
 ------
@@ -167,12 +167,12 @@ The table gives the part of each period that is spent outside the block in the f
 
 In scan shift every port gets 50% of the 10 ns period, on ``clk_media`` for the media ports, ``rst_media_n`` and chain 15, and on ``clk`` for the rest.
 
-The input and output delays count from the mean arrival of the clock at the block's registers, not from the ``clk`` pin. The chip's clock tree must therefore be balanced to the block's registers, taking the insertion delay below as part of the block. In run 23 the worst setup slack at SS was +52.8 ps, inside the block (``u_table_store/select_read[2]`` to a lane's ``entry_r`` register), and +56.8 ps on the stream inputs into their port registers; the worst hold slack at FF was +4.7 ps, on the window store's staging data into SRAM W2 (an estimate, since it rests on the SRAM's typical-only view). The skew of ``clk`` at the port registers was 19.9 ps at SS, against sign-off's limit of 45.5 ps.
+The input and output delays count from the mean arrival of the clock at the block's registers, not from the ``clk`` pin. The chip's clock tree must therefore be balanced to the block's registers, taking the insertion delay below as part of the block. In run 28 the worst setup slack at SS was +53.2 ps, inside the block (``u_table_store/select_read[0]`` to a lane's ``entry_r`` register), and +57.8 ps on the stream inputs into their port registers; the worst hold slack at FF was +4.6 ps, inside the time base (``u_time_base/g_stream[5].rate[0]`` to ``u_time_base/rate_step[1][40]``). The skew of ``clk`` at the port registers was 26.1 ps at SS, against sign-off's limit of 45.5 ps.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The project's clock report measures the arrival at every register from the clock pin. These are the figures of the routed first closure of run 23.
+The project's clock report measures the arrival at every register from the clock pin. These are the figures of the routed first closure of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,19 @@ The project's clock report measures the arrival at every register from the clock
      - Mean
      - Skew
    * - SS
-     - 342.1 to 433.9 ps
-     - 384.2 ps
-     - 91.8 ps
+     - 322.6 to 386.1 ps
+     - 351.8 ps
+     - 63.4 ps
    * - TT
-     - 257.4 to 321.8 ps
-     - 287.5 ps
-     - 64.5 ps
+     - 238.3 to 297.7 ps
+     - 263.5 ps
+     - 59.4 ps
    * - FF
-     - 207.7 to 264.5 ps
-     - 234.5 ps
-     - 56.8 ps
+     - 191.7 to 249.6 ps
+     - 215.2 ps
+     - 57.9 ps
 
-The limits of the clock report are 450 ps of insertion and 100 ps of skew. ``clk_media`` has 78.9 ps of insertion and 3.4 ps of skew at SS (run 23). The ECO configuration's figures are given in the section Kit-update ECO.
+The limits of the clock report are the specification's 450 ps of insertion and 100 ps of skew, and at SS the power and area recovery's 400 ps and 70 ps. ``clk_media`` has 116.7 ps of insertion and 15.8 ps of skew at SS (run 28). The ECO configuration's figures are given in the section Kit-update ECO.
 
 Resets
 ------
@@ -232,31 +232,31 @@ Sign-off assumes that the chip's bumps feed the M9 straps at a 50 um pitch in bo
 
    * - Rail
      - Limit at TT
-     - Run 23
+     - Run 28
      - Worst point
    * - VSS
      - 2.5% (17.5 mV)
-     - 1.46% (10.2 mV)
+     - 1.16% (8.09 mV)
      - supply pin of table SRAM T3, by the east edge
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.02% (7.16 mV)
-     - SRAM clock buffer ``clksram_2_top``
+     - 0.83% (5.83 mV)
+     - clock leaf buffer ``clkbuf_leaf_88_clk_regs``
 
-The run-23 figures are at 80.54 mW. They are estimates, because the SRAM power comes from typical-only views. Sign-off adds 5 mW for each fakeram7_256x256 and 3 mW for each fakeram_256x128 on top of that power.
+The run-28 figures are at 62.29 mW. They are estimates, because the SRAM power comes from typical-only views. Sign-off adds 5 mW for each fakeram7_256x256 and 3 mW for each fakeram_256x128 on top of that power.
 
-The drops of the block and of the chip grid add. The block's 2.5% per rail is counted from the M9 feed points to the cell and macro supply pins, so the chip grid, from its supply down to those points, gets whatever the chip's total budget leaves above 2.5%. The chip's total budget is not given here. Of the block's own share, run 23 left 1.04 points unused on VSS, and that margin is kept for the kit update's higher switching power rather than given to the chip grid.
+The drops of the block and of the chip grid add. The block's 2.5% per rail is counted from the M9 feed points to the cell and macro supply pins, so the chip grid, from its supply down to those points, gets whatever the chip's total budget leaves above 2.5%. The chip's total budget is not given here. Of the block's own share, run 28 left 1.34 points unused on VSS, and that margin is kept for the kit update's higher switching power rather than given to the chip grid.
 
 Scan and test modes
 -------------------
 
 The block has two modes. In ``func`` (``scan_en`` = 0) it runs normally, and capture is timed in this mode. In ``shift`` (``scan_en`` = 1) both clocks run at 10 ns. ``scan_en`` must be 0 whenever the block is used functionally. Sign-off holds ``scan_en`` by case analysis in both modes, and the flow bounds its paths from the pin to 5 ns, half a shift cycle, so it should change at least 5 ns ahead of the next clock edge.
 
-Full scan has 16 chains. Chains 0 to 14 hold the ``clk`` flops, and chain 15 holds every ``clk_media`` flop. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by location after the clock tree is built, with each clock leaf's flops kept together. The stages of each synchronizer stay together and in order, and none of them ends a chain. The order is written beside the flow's results as ``scan_chains.txt``.
+Full scan has 16 chains. Chains 0 to 14 hold the ``clk`` flops, and chain 15 holds every ``clk_media`` flop. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by location after the clock tree is built: each chain takes whole groups of the clock leaves below one parent buffer and enters each leaf once, so that few hops cross between leaves. The stages of each synchronizer stay together and in order, and none of them ends a chain. The order is written beside the flow's results as ``scan_chains.txt``.
 
-The kit's scan flop SDFH has only an inverted output (QN), and the chains are stitched from QN, so every flop inverts the bit that it passes on. Whether a chain as a whole inverts depends on the parity of its length, which the test patterns must take from the netlist. The scan shift simulation (``tests/scan/``) traces each chain in the netlist, works out its polarity, and shifts random bits through all 16 chains at 10 ns on both clocks. It passed on the final netlist of each configuration with 0 mismatches in run 23, as in runs 10 and 11.
+The kit's scan flop SDFH has only an inverted output (QN), and the chains are stitched from QN, so every flop inverts the bit that it passes on. Whether a chain as a whole inverts depends on the parity of its length, which the test patterns must take from the netlist. The scan shift simulation (``tests/scan/``) traces each chain in the netlist, works out its polarity, and shifts random bits through all 16 chains at 10 ns on both clocks. It passed on the final netlist of each configuration with 0 mismatches in run 28, as in runs 10, 11 and 23.
 
-The 75 clock gates are ICG cells with ``scan_en`` on their test enable, so every gate is open during shift. The repository holds no test patterns.
+The 83 clock gates, 75 for registers and one ahead of each SRAM, are ICG cells with ``scan_en`` on their test enable, so every gate is open during shift. The repository holds no test patterns.
 
 Hand-off views
 --------------
@@ -285,12 +285,12 @@ Hand-off views
 
 The abstract blocks every layer from M1 to M9 over the whole block, pins and supply straps included (``write_abstract_lef -bloat_occupied_layers``), so chip wiring must not cross the block. A router that refuses pins under a blockage needs an abstract with cut-outs, which the flow does not write.
 
-The kit has one set of extraction rules for every corner, so the SPEF files of the three corners come from the same extraction. The Liberty models describe the functional mode only, with ``scan_en`` held at 0. Shift timing at the chip level is taken from the netlist, the SPEF and the ``shift`` SDC. In run 23 the two parts of ``make handoff`` (``make handoff-variant`` for ``base`` and for ``kit_eco``) built every view of both configurations from that run's databases, in 15 and 8 minutes, and ``make handoff`` as a whole then built them again in 15 minutes; each time the check of the views against each database passed. The figures in these notes come from the sign-off runs, not from the hand-off views.
+The kit has one set of extraction rules for every corner, so the SPEF files of the three corners come from the same extraction. The Liberty models describe the functional mode only, with ``scan_en`` held at 0. Shift timing at the chip level is taken from the netlist, the SPEF and the ``shift`` SDC. ``make handoff`` at commit 052d86b built every view of both configurations from run 28's databases, from 00:01 to 00:13 on 2026-12-29, and the check of the views against each database passed. The figures in these notes come from the sign-off runs, not from the hand-off views.
 
 Kit-update ECO
 --------------
 
-After the first sign-off, the late kit release bans SLVT flip-flops, latches and clock gates and every AOI or OAI gate of four or more inputs, and it raises the unit capacitance of M2 to M7 by 10%. The ECO works on the signed-off routed database. It splits each of the 1,308 banned gates into two allowed ones and repairs timing at the raised capacitance, and it moves no macro, no pin and no cell of the first closure, so the pins, the macro row, the supply mesh and the port registers' places stay as above. Every signal net is routed again in detail; the nets that the ECO left alone keep their signed-off global routes, and 46,606 of its 94,109 signal nets keep their wires exactly. The ECO's parasitics, clock arrivals and timing models still differ slightly from the first closure's, and the chip must take them from the ``kit_eco`` views. The figures below are from run 23, at the raised capacitance.
+After the first sign-off, the late kit release bans SLVT flip-flops, latches and clock gates and every AOI or OAI gate of four or more inputs, and it raises the unit capacitance of M2 to M7 by 10%. The ECO works on the signed-off routed database. It splits each of the 1,308 banned gates into two allowed ones and repairs timing at the raised capacitance, and it moves no macro, no pin and no cell of the first closure, so the pins, the macro row, the supply mesh and the port registers' places stay as above. Every signal net is routed again in detail; the nets that the ECO left alone keep their signed-off global routes, and 42,823 of its 90,887 signal nets keep their wires exactly (run 28). The ECO's parasitics, clock arrivals and timing models still differ slightly from the first closure's, and the chip must take them from the ``kit_eco`` views. The figures below are from run 28, at the raised capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -300,19 +300,19 @@ After the first sign-off, the late kit release bans SLVT flip-flops, latches and
      - Mean
      - Skew
    * - SS
-     - 351.5 to 439.7 ps
-     - 392.1 ps
-     - 88.2 ps
+     - 329.7 to 395.0 ps
+     - 359.5 ps
+     - 65.4 ps
    * - TT
-     - 262.9 to 325.6 ps
-     - 293.2 ps
-     - 62.7 ps
+     - 243.5 to 304.2 ps
+     - 268.8 ps
+     - 60.7 ps
    * - FF
-     - 211.5 to 272.9 ps
-     - 238.8 ps
-     - 61.3 ps
+     - 195.7 to 255.0 ps
+     - 219.2 ps
+     - 59.3 ps
 
-The worst setup slack at SS is +25.7 ps, on ``s_axis_tdata[57]`` into its port register, and the worst hold slack at FF is +10.5 ps, on a scan hop in the sequencer. The skew of ``clk`` at the port registers is 19.3 ps at SS. The port registers stand 4.3 to 15.3 um from their pins, and ``m_axis_tready`` uses 418.3 ps of its 472 ps budget at SS. ``clk_media`` has 80.3 ps of insertion and 3.5 ps of skew at SS. The static drop is 1.47% on VSS and 1.03% on VDD at 81.03 mW (estimates). The README gives the ECO's other results.
+The worst setup slack at SS is +30.8 ps, inside the block (``u_core_reset/stage[2]`` to a lane's ``entry_r`` register), and +34.8 ps on the stream inputs into their port registers; the worst hold slack at FF is +8.9 ps, on a scan hop in lane 5. The skew of ``clk`` at the port registers is 26.0 ps at SS. The port registers stand 4.3 to 15.9 um from their pins, and ``m_axis_tready`` uses 414.0 ps of its 472 ps budget at SS. ``clk_media`` has 121.9 ps of insertion and 17.7 ps of skew at SS. The static drop is 1.16% on VSS and 0.85% on VDD at 62.80 mW (estimates). The clock slew at TT reaches 59.8 ps on one time-base register, against sign-off's 60 ps. The README gives the ECO's other results.
 
 Estimates
 ---------
@@ -320,5 +320,5 @@ Estimates
 The SRAM views of the kit are typical only. The flow uses the same view at every corner, with twice the usual derate. The following figures rest on these views and are therefore estimates:
 
 - SRAM timing at SS and FF, including the SRAM arcs inside the SS and FF timing models,
-- the power of the block (80.54 mW for the first closure and 81.03 mW for the ECO in run 23),
-- the IR drop (VSS 1.46% and VDD 1.02% for the first closure, VSS 1.47% and VDD 1.03% for the ECO, in run 23).
+- the power of the block (62.29 mW for the first closure and 62.80 mW for the ECO in run 28),
+- the IR drop (VSS 1.16% and VDD 0.83% for the first closure, VSS 1.16% and VDD 0.85% for the ECO, in run 28).

@@ -2,17 +2,17 @@
 
 dsd2pcm is a 128-channel time-stamped DSD-to-PCM converter for ASAP7 at 1.1 GHz. It takes DSD256 payload, time stamps and configuration from the network engine over a 64-bit AXI4-Stream, and at every 352.8 kHz output instant of the media clock it sends 24-bit PCM for all 128 channels over a second stream. A 1,024-tap polyphase FIR per channel is evaluated by table lookup from four 256x128 SRAMs, over a 2,048-bit bit history per channel held in four 256x256 SRAMs. The block is one flat level with eight lookup lanes.
 
-![routed dsd2pcm, first closure with the port registers by their pins](runs/16-port-registers-routing.png)
+![routed dsd2pcm, first closure of release 1.2](runs/27-margin-record-routing.png)
 
-The picture is the routed first closure of run 16, whose final database run 23 rebuilt byte for byte: the eight macros in facing pairs along the north edge (window SRAMs W0 to W3, then table SRAMs T0 to T3), the logic band below them, the stream pins at the middle of the west edge and the lower east edge.
+The picture is the routed first closure of run 27, whose final database the release run 28 rebuilt byte for byte: the eight macros in facing pairs along the north edge (window SRAMs W0 to W3, then table SRAMs T0 to T3), the logic band below them, the stream pins at the middle of the west edge and the lower east edge.
 
 ## Targets and results
 
 The block exists in two configurations. The first closure is the flow's own result (variant `base`). The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO).
 
-The figures below are run 27's: the record run of the power and area recovery (release 1.2's work), resumed in run 26's fresh clone from its routed first closure with the rest of `make signoff`'s recipe at commit 12ed5c2, which gave SIGNOFF PASS for both configurations with every own check passing and wrote its figures to runs/signoff.csv (runs/27-margin-record.rst, with before-and-after tables against release 1.1). Release 1.2 is not declared yet: its release run from a fresh clone has not run. Release 1.1's figures are in runs/23-release.rst. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
+The figures below are run 28's: the release run of release 1.2, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 68ff2bb with an empty build folder, which gave SIGNOFF PASS with the release bars for both configurations with every own check passing (runs/28-release.rst). Every figure that it measured equals run 27's record in runs/signoff.csv (runs/27-margin-record.rst, with the full before-and-after tables against release 1.1). Release 1.1's figures are in runs/23-release.rst. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
 
-| Target | Specification | First closure (run 27) | Kit-update ECO (run 27) |
+| Target | Specification | First closure (run 28) | Kit-update ECO (run 28) |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 909 ps, setup and hold met in both modes at SS, TT and FF | setup +53.2 ps at SS, hold +4.6 ps at FF | setup +30.8 ps at SS, hold +8.9 ps at FF, at the raised capacitance |
 | Port registers | within 20 um of their pins | 4.3 to 15.9 um, median 9.6 um (all 133 stream ports) | 4.3 to 15.9 um, median 9.6 um |
@@ -31,7 +31,7 @@ The figures below are run 27's: the record run of the power and area recovery (r
 | Banned cells (kit update) | none after the ECO | 1,308 counted by the census (1.49%, at most 8%) | 0 |
 | Changed cells (ECO) | at most 10%, no macro or pin moved |  | 2,942 of 87,639 (3.36%), no cell of the first closure moved |
 | Size | about 92,000 cells (corrected from 50,000) | 94,001 synthesized, 87,639 routed | 89,231 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed), run 27, recorded | SIGNOFF PASS (29 passed), run 27, recorded |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed), run 28 | SIGNOFF PASS with the release bars (30 passed), run 28 |
 
 ## State
 
@@ -39,19 +39,19 @@ RTL freeze: the RTL of commit 34a3242 is frozen, with the outline above fixed in
 
 Closed: specification, interface and design review table; table generator; full-size RTL at `LANES = 8`; reference model and self-checking testbench (twelve runs); four-state simulation of the RTL and, in each configuration's checks, of the final netlist; coverage (99.5% of lines, 99.2% of branches); constraints by mode; floorplan; the stream port registers placed by their pins before global placement, with the ingress ones on clock branches of their own, and a layout check of their distance (runs 16 and 18); scan stitching after the clock tree, with the scan shift simulation of the final netlist; clock tree built to the plan, SRAM clock pins ahead of their capturing registers at every corner; routing to GDS with no router violation and no global-route overflow; the whole sign-off of the first closure (run 18, figures recorded). The kit-update ECO on that first closure (run 20) and its sign-off with figures recorded (run 21): the nets that it leaves alone are timed on the raised extraction of their signed-off wires and keep their signed-off global routes, so 46,606 of 94,109 nets keep their wires exactly, and its worst slew fell from run 14's 309.8 ps to 256.9 ps; hold is repaired with the flow's margins by class, and the ECO's worst hold slack at FF rose from +4.1 ps to +10.5 ps. Router violations that sign-off's routing check finds in an ECO's final database are repaired by a scripted stage that routes their nets again with every other wire held (runs 20 and 21). `make kit-eco` reruns when the content of an input or a setting changes, not on dates (run 20). Both ECOs share one routing and fill tail (`flow/eco_route.tcl`); the list of changed instances counts the nets whose wires changed. The closure ECO stage (`make eco`) ran once to GDS on run 16's signed-off database (run 22). Release 1.1 (run 23): one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, through both configurations, SIGNOFF PASS for both with every own check passing; its first closure is byte for byte run 16's, routed on the figures judged at run 16's global route (no overflow, ingress +49.4 ps against run 10's +38.5 ps, the same on run 23's own global-route database), and `make kit-eco` ran whole in it for the first time, its routing check finding and its repair stage clearing one M3 corner spacing with no step by hand. Hand-off views of both configurations (`make handoff`, run 23); the integration notes (doc/integration.rst) give the figures of run 23, with the pin-to-register distances by port. The mutation survivors: all five of run 10 named, four proved equivalent at the block's ports (`make formal`, run 17). The flow's default thread count is the 12 that the times below are given for. signoff/pending is empty.
 
-Power and area recovery after release 1.1, landed so far: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps. Since run 26: a setup step on the routed layout in the final step (`flow/setup_margin.tcl`), which extracts a copy of the database in a session of its own and puts every combinational cell of a path under release 1.1's setup figure on its SLVT twin of the same footprint, with no wire or place changed (69 cells in the first closure, 33 in the ECO, run 27); and in the kit-update ECO every start cell keeps its place, a cell that repair made wider going back to its start footprint where it does not fit. Run 27 recorded both configurations with SIGNOFF PASS and every own check passing: power 62.293 and 62.803 mW, cell area 12,393.0 and 12,506.5 um2, setup +53.2 and +30.8 ps at SS, hold +4.6 and +8.9 ps at FF, SLVT 2.00% and 2.05%, `clk` at SS up to 386.1 and 395.0 ps with 63.4 and 65.4 ps of skew, 248 and 257 hold buffers on scan hops (release 1.1: 4,017 and 4,140), clock network power 18.3 and 18.5 mW at TT against 35.5 and 35.7 mW (runs/27-margin-record.rst).
+Power and area recovery after release 1.1, in release 1.2: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps. Since run 26: a setup step on the routed layout in the final step (`flow/setup_margin.tcl`), which extracts a copy of the database in a session of its own and puts every combinational cell of a path under release 1.1's setup figure on its SLVT twin of the same footprint, with no wire or place changed (69 cells in the first closure, 33 in the ECO, run 27); and in the kit-update ECO every start cell keeps its place, a cell that repair made wider going back to its start footprint where it does not fit. Run 27 recorded both configurations with SIGNOFF PASS and every own check passing: power 62.293 and 62.803 mW, cell area 12,393.0 and 12,506.5 um2, setup +53.2 and +30.8 ps at SS, hold +4.6 and +8.9 ps at FF, SLVT 2.00% and 2.05%, `clk` at SS up to 386.1 and 395.0 ps with 63.4 and 65.4 ps of skew, 248 and 257 hold buffers on scan hops (release 1.1: 4,017 and 4,140), clock network power 18.3 and 18.5 mW at TT against 35.5 and 35.7 mW (runs/27-margin-record.rst). Release 1.2 (run 28): `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 68ff2bb gave SIGNOFF PASS with the release bars for both configurations with every own check passing and every figure equal to run 27's, and `make handoff` built the views of both from its databases (runs/28-release.rst); the integration notes give run 28's figures.
 
 Open:
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
-- Release 1.2 (power and area recovery) is not yet declared: run 27 recorded the figures, resumed from run 26's routed first closure, and the release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder), `make handoff` on its databases and the integration notes' update have not run. Until then release 1.1 (commit ae4d685) is the released block, and the integration notes give its figures.
-- Clock tree by structure: the recovery's clock targets at SS are met at sign-off (run 27, above), but the tree still comes from the tree builder with the register gates at their registers' centroids, the SRAM gates at their macro pins and no dummy loads. The trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew; runs/25-tree-and-chain-trials.rst); 20 one-stage delay chains (46 buffers) remain ahead of gates that the tree builder brings in 12 to 25 ps early.
+- Clock tree by structure: the recovery's clock targets at SS are met at sign-off (run 28, above), but the tree still comes from the tree builder with the register gates at their registers' centroids, the SRAM gates at their macro pins and no dummy loads. The trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew; runs/25-tree-and-chain-trials.rst); 20 one-stage delay chains (46 buffers) remain ahead of gates that the tree builder brings in 12 to 25 ps early.
 - The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
-- The insertion delay of `clk_media` grew from 78.9 ps to 116.7 ps at SS and its skew from 3.4 to 15.8 ps: its tree has release 1.1's shape (one root and eight leaf buffers over 98 registers), but the media registers and their leaf buffers now lie at y = 19 to 51 um against 5 to 10 um, for about 400 um of tree wire against 125 um (run 27). Routed wire grew from 640,139 to 735,895 um (+15%), mostly in the window store (+31 mm), on the nets that carry a scan hop (+27 mm), in the time base (+19 mm) and the table store (+12 mm), and routing usage at global route from 17.6% to 20.2%. The cause of both in the placement was not found. Worst slew rose from 286.8 to 304.5 ps at SS (limit 320 ps), not looked into.
+- The insertion delay of `clk_media` grew from 78.9 ps to 116.7 ps at SS and its skew from 3.4 to 15.8 ps, routed wire from 640,139 to 735,895 um (+15%) and routing usage at global route from 17.6% to 20.2%, and worst slew from 286.8 to 304.5 ps at SS (limit 320 ps), all against release 1.1. The cause is in the global placement (runs/29-routability-trial.rst): on release 1.2's netlist the placer's routability mode ran 13 rounds instead of 4 and ended with a wire estimate 13.9% higher (551,117 against 483,838 um), with the time base in the south-west corner and the media capture's registers up the west edge to y = 72 um. A trial with the mode off (run 29, to global route only) gave 9.8% less global-route wire, 17.90% routing usage with no overflow, the media registers back by their pins (y = 3.0 to 9.4 um), 1.19% SLVT and 12,288.9 um2 of cells at the same setup figure; it is not in release 1.2, and its clock, ingress and hold figures were not measured. The worst slew pins are long nets of that placement: `u_ingress/_3583_` (NAND2x1) drives one pin over 75.8 um of wire against 47.5 um in release 1.1, and `u_egress/_4570_` (INVx1, LVT since the recovery) drives 18 pins over 68.3 um where release 1.1 had two repair buffers between an SLVT inverter and its pins. The recovery keeps a smaller cell's output slew under the repair target on the global routes; whether that estimate reads these nets lower than sign-off's extraction was not checked.
 - Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round: an RTL change would need the locked testbench, coverage, mutation and formal runs and a new record, and the power goal is met with 14 mW to spare without it.
 - Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
+- The kit-update ECO's clock slew at TT is 59.8 ps on `u_time_base/g_stream[0].stamp[17]`, 0.2 ps inside sign-off's 60 ps (runs 27 and 28); the first closure has 53.7 ps there. Not looked into.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
 
 ## Tools
@@ -68,7 +68,7 @@ It regenerates the tables and compares them, runs the four-state simulation, run
 
     make signoff
 
-It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow); the final step of each configuration first puts the combinational cells of paths under the setup target on their SLVT twins of the same footprint, chosen on an extraction of a copy of the routed database in a session of its own (`flow/setup_margin.tcl`, 53 ps in the first closure and 26 ps in the kit-update ECO, release 1.1's figures). Then it runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
+It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow); the final step of each configuration first puts the combinational cells of paths under the setup target on their SLVT twins of the same footprint, chosen on an extraction of a copy of the routed database in a session of its own (`flow/setup_margin.tcl`, 53 ps in the first closure and 26 ps in the kit-update ECO, release 1.1's figures). Then it runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23) and 3 h 58 min (run 28, detailed routing 62 minutes at 41.5 GB in the first closure and 60 minutes at 44.1 GB in the kit-update ECO, the two configurations' checks and sign-off side by side 36 minutes); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
 
 Beside it:
 - `make kit-forecast` times the routed database with the kit's extraction rules and with M2 to M7 capacitance raised by 10%, derived from the kit by `scripts/kit_capacitance.py`.
@@ -85,11 +85,15 @@ It builds, for `base` and `kit_eco` under build/handoff/VARIANT: the GDS, a LEF 
 
 ## Releases
 
-Release 1.1 of dsd2pcm is commit ae4d685, both configurations. In run 23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 20:37 on 2026-12-27 to 00:58 on 2026-12-28 at the default thread counts (runs/23-release.rst). `make handoff` then built the views of both configurations from that run's databases. Later commits change only documents and run records.
+Release 1.2 of dsd2pcm is commit 68ff2bb, both configurations. In run 28, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 19:36 to 23:35 on 2026-12-28 at the default thread counts (runs/28-release.rst). `make handoff` then built the views of both configurations from that run's databases at commit 052d86b, which changes only the hand-off views script: it sets the resistance of M8 and M9 itself instead of sourcing the final step's hook, which since the setup step also extracted the database again and rewrote that step's files beside it. Later commits change only documents and run records.
+
+Changes since 1.1, the block's power and area recovery: each SRAM is clocked through a clock gate of its own (RTL, commit afad256), from the power by group of release 1.1 (`make power-groups`), where the SRAM clock pins drew 23.7 of 80.5 mW; the clock tree has the SRAM gates sized to ICGx4 and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads and the tree builder's late delay buffers bypassed, with the recovery's limits of 400 and 70 ps at SS in the clock report; the scan chains take whole groups of clock leaves below one parent buffer, whose hops get a hold margin of 10 ps sized from release 1.1's change of hold slack between global route and sign-off; SLVT cells go to their LVT twins and cells one size down on the global routes wherever setup keeps the flow's 45 ps margin; a setup step on the routed layout puts the cells of paths under release 1.1's setup figure on their SLVT twins of the same footprint; the kit-update ECO keeps every cell of the first closure in place; `make formal` proves that `instant_done` comes once an instant, after the update. Against release 1.1 (runs 23 and 28): power 80.54 to 62.29 mW and 81.03 to 62.80 mW, clock network power at TT 35.5 to 18.3 mW, cell area 12,715.4 to 12,393.0 um2 and 12,812.5 to 12,506.5 um2, SLVT share 17.9% to 2.0%, `clk` at SS up to 433.9 to 386.1 ps with 91.8 to 63.4 ps of skew (ECO 439.7 to 395.0 ps, 88.2 to 65.4 ps), scan-hop hold buffers 4,017 to 248 and 4,140 to 257, setup at SS +52.8 to +53.2 ps and +25.7 to +30.8 ps, hold at FF +4.7 to +4.6 ps and +10.5 to +8.9 ps. Worse than 1.1: routed wire (+15%), `clk_media` insertion (78.9 to 116.7 ps) and worst slew (286.8 to 304.5 ps, limit 320), whose cause in the global placement is given under Open.
+
+Release 1.1 of dsd2pcm is commit ae4d685, both configurations, and stays buildable from that commit (`git checkout ae4d685 && make signoff`). In run 23, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 20:37 on 2026-12-27 to 00:58 on 2026-12-28 at the default thread counts (runs/23-release.rst). `make handoff` then built the views of both configurations from that run's databases. The commits after it up to 4bee1ec changed only documents and run records.
 
 Changes since 1.0: the stream port registers are placed by their pins (4.3 to 15.3 um, against 24.6 to 127.2 um in 1.0), the ingress ones on clock branches of their own, with a layout check of their distance; the kit-update ECO keeps the untouched nets' signed-off global routes and repairs hold with the flow's margins by class (worst slew 256.9 ps against 309.8 ps, hold +10.5 ps against +4.1 ps at FF, 48,216 nets routed again against 53,922); router violations found by sign-off's routing check after an ECO are repaired by a scripted stage; `make kit-eco` reruns on the content of its inputs; the four-state simulation runs on each final netlist too; four mutation survivors are proved equivalent at the block's ports; the flow's default is 12 threads.
 
-Release 1.0 of dsd2pcm is commit e8f1bdc, both configurations, and stays buildable from that commit (`git checkout e8f1bdc && make signoff`). In run 15, `make signoff SIGNOFF_FLAGS=--release` at that commit gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing (runs/15-release-bars.rst). The flow and ECO stages it judged were built by runs 11 and 14 in the same clone from the same inputs. Later commits change only documents and run records.
+Release 1.0 of dsd2pcm is commit e8f1bdc, both configurations, and stays buildable from that commit (`git checkout e8f1bdc && make signoff`). In run 15, `make signoff SIGNOFF_FLAGS=--release` at that commit gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing (runs/15-release-bars.rst). The flow and ECO stages it judged were built by runs 11 and 14 in the same clone from the same inputs. The commits after it up to release 1.1's work changed only documents and run records.
 
 ## Layout of the repository
 
