@@ -134,6 +134,40 @@ Release 1.1 is run 23 (sign-off) and run 24 (power by group on its databases). R
 
 The scan-hop hold buffers are 163 between two leaves, 76 between leaves of one parent and 9 shared with functional logic in the first closure, 166, 82 and 9 in the ECO. The first closure's worst setup path runs from ``u_table_store/select_read[0]`` to ``g_lane[1].u_lane/entry_r[0][9]``, its worst hold path at FF from ``u_time_base/g_stream[5].rate[0]`` to ``u_time_base/rate_step[1][40]``; the ECO's worst setup path from ``u_core_reset/stage[2]`` to ``g_lane[1].u_lane/entry_r[0][11]``, its worst hold path a scan hop in lane 5. Sign-off's skew of ``clk`` at the 168 port registers is 26.1 ps at SS in both (limit 45.5 ps), and its clock slew at TT is 53.7 ps in the first closure and 59.8 ps in the ECO, against a limit of 60 ps, on ``u_time_base/g_stream[0].stamp[17]``.
 
+Delay chains
+------------
+
+The tree step keeps two kinds of delay chain, 46 buffers in all (the power group "clock delay chains", 0.53 mW at TT). Its own one-stage chains go ahead of a register clock gate whose registers the tree builder brings in more than 10 ps before the mean; its log in this run (``4_1_cts.log``) gives each with its reason, the gate group's offset from the mean before and after, and the tree builder's delay buffers that it bypassed because all their registers came in more than 15 ps after the mean::
+
+   clock tree: delaybuf_21_clk bypassed, its 64 registers came in 21.5 ps or more after the mean
+   clock tree: u_time_base/delaybuf_19_clk bypassed, its 48 registers came in 23.4 ps or more after the mean
+   clock tree: delaybuf_11_clk bypassed, its 681 registers came in 25.3 ps or more after the mean
+   clock tree: u_time_base/delaybuf_0_clk bypassed, its 64 registers came in 35.9 ps or more after the mean
+   clock tree: u_time_base/delaybuf_1_clk bypassed, its 96 registers came in 15.1 ps or more after the mean
+   clock tree: 1 stages ahead of g_lane[0].u_lane/u_lane_gate/u_cell, its 226 registers -3.7 ps against the mean (-24.0 ps before)
+   clock tree: 1 stages ahead of g_lane[0].u_lane/u_newer_gate/u_cell, its 256 registers +5.1 ps against the mean (-15.9 ps before)
+   clock tree: 1 stages ahead of g_lane[0].u_lane/u_next_gate/u_cell, its 256 registers +7.5 ps against the mean (-14.8 ps before)
+   clock tree: 1 stages ahead of g_lane[0].u_lane/u_older_gate/u_cell, its 256 registers +7.6 ps against the mean (-14.6 ps before)
+   clock tree: 1 stages ahead of g_lane[1].u_lane/u_lane_gate/u_cell, its 226 registers +11.1 ps against the mean (-12.2 ps before)
+   clock tree: 1 stages ahead of g_lane[2].u_lane/u_lane_gate/u_cell, its 226 registers -5.0 ps against the mean (-25.4 ps before)
+   clock tree: 1 stages ahead of g_lane[2].u_lane/u_newer_gate/u_cell, its 256 registers +10.2 ps against the mean (-12.1 ps before)
+   clock tree: 1 stages ahead of g_lane[4].u_lane/u_lane_gate/u_cell, its 226 registers +3.5 ps against the mean (-18.7 ps before)
+   clock tree: 1 stages ahead of g_lane[4].u_lane/u_newer_gate/u_cell, its 256 registers +7.4 ps against the mean (-14.9 ps before)
+   clock tree: 1 stages ahead of g_lane[4].u_lane/u_older_gate/u_cell, its 256 registers +11.6 ps against the mean (-18.6 ps before)
+   clock tree: 1 stages ahead of g_lane[5].u_lane/u_older_gate/u_cell, its 256 registers +10.3 ps against the mean (-19.4 ps before)
+   clock tree: 1 stages ahead of g_lane[6].u_lane/u_lane_gate/u_cell, its 226 registers +10.4 ps against the mean (-13.5 ps before)
+   clock tree: 1 stages ahead of g_lane[6].u_lane/u_newer_gate/u_cell, its 256 registers +6.0 ps against the mean (-19.6 ps before)
+   clock tree: 1 stages ahead of g_lane[7].u_lane/u_lane_gate/u_cell, its 226 registers +5.8 ps against the mean (-23.1 ps before)
+   clock tree: 1 stages ahead of u_egress/g_entry[1].u_gate/u_cell, its 65 registers +5.1 ps against the mean (-22.5 ps before)
+   clock tree: 1 stages ahead of u_egress/g_entry[2].u_gate/u_cell, its 65 registers +5.0 ps against the mean (-23.7 ps before)
+   clock tree: 1 stages ahead of u_egress/g_entry[3].u_gate/u_cell, its 65 registers +6.5 ps against the mean (-22.1 ps before)
+   clock tree: 1 stages ahead of u_time_base/g_stream[0].u_rate_gate/u_cell, its 32 registers +3.4 ps against the mean (-18.3 ps before)
+   clock tree: 1 stages ahead of u_time_base/g_stream[2].u_rate_gate/u_cell, its 32 registers +4.2 ps against the mean (-25.1 ps before)
+   clock tree: 1 stages ahead of u_time_base/g_stream[6].u_rate_gate/u_cell, its 32 registers +5.8 ps against the mean (-23.5 ps before)
+   clock tree: 1 stages ahead of u_time_base/u_step_gate/u_cell, its 320 registers -4.7 ps against the mean (-25.0 ps before)
+
+That is 21 chains of one buffer each. The tree builder's own delay buffers that stay are 25 in 10 chains (``delaybuf_*``, read from the final database by a script outside the project): 7 chains of 1 to 4 stages feed only clock buffers of the builder's subtrees, and 3 of one stage each feed clock gates (``delaybuf_6_clk`` and ``delaybuf_7_clk`` lane gates, ``u_time_base/delaybuf_18_clk`` the mask gates of streams 0 to 2). The bypass rule keeps them because not all of their registers come in more than 15 ps after the mean. The structure that would make them unneeded, a trunk of equal delay, was not built (README, Open).
+
 Hand-off
 --------
 
