@@ -64,10 +64,27 @@ A clone of commit 68ff2bb with an empty build folder ran ``make place`` and ``ma
    * - hold buffers inserted at global route
      - 147
      - 202
+   * - ``clk`` at SS on the global routes: registers, skew
+     - 358.6 to 428.3 ps, 69.8 ps (trial tr3 of run 25, the same flow on the same placement)
+     - 367.2 to 461.5 ps, 94.3 ps
+   * - ``clk`` at TT and FF: registers, skew
+     -
+     - 275.7 to 354.8 ps, 79.0 ps; 221.7 to 296.1 ps, 74.5 ps
+   * - ``clk_media`` at SS: insertion, skew
+     -
+     - 88.4 ps, 3.9 ps
+   * - ingress inputs to port registers, SS (at least +38.5 ps)
+     - +49.0 ps
+     - +47.7 ps
+   * - ``m_axis_tready`` budget used at SS (at most 472 ps)
+     -
+     - 427.6 ps
 
-With the mode off the placement is that of release 1.1 in shape: the media capture goes back by its pins, and the wire, the routing usage, the SLVT share and the cell area fall, at the same setup figure. Congestion does not call for the mode here: release 1.1 routed with no overflow on a placement that the mode had left uninflated, and the trial has no overflow on any layer.
+The clock, port and utilization figures of the trial come from ``make layout-checks`` on its global-route database (``LAYOUT_DB=.../5_1_grt.odb``), which failed on the clock report at SS. Run 28's own global-route database was not measured so; the comparison is trial tr3 of run 25 (runs/25-tree-and-chain-trials.rst), whose placement and flow were those of run 28.
+
+With the mode off the placement is that of release 1.1 in shape: the media capture goes back by its pins, ``clk_media`` has 88.4 ps of insertion, and the wire, the routing usage, the SLVT share and the cell area fall, at the same setup figure and with the ingress check above its floor. Congestion does not call for the mode here: release 1.1 routed with no overflow on a placement that the mode had left uninflated, and the trial has no overflow on any layer. But the clock tree that the flow's tree step builds on that placement is worse: on the global routes at SS its latest register is 33.2 ps later and its skew 24.5 ps larger than tr3's (461.5 against 428.3 ps, 94.3 against 69.8 ps). The global routes read the clock later than sign-off's extraction (tr3's placement and tree gave 386.1 ps and 63.4 ps of skew at sign-off in runs 27 and 28), so the trial's sign-off figures are unknown, but a skew that large at this stage is unlikely to come under the recovery's 70 ps. The tree step's changes of release 1.2 were tuned on the placement with the mode on; the late groups of the trial were not looked into.
 
 Not run
 -------
 
-The trial was not routed in detail and not signed off. The clock report, the ingress port check and the hold-buffer count by class were not run on its global-route database, so its clock, ingress and hold figures beside the flow's own are unknown. The change is not in release 1.2; it is a candidate for the next release, to be judged there at global route with the clock report at SS, TT and FF and the ingress check (at least +38.5 ps), and then at sign-off.
+The trial was not routed in detail and not signed off, and the hold-buffer count by class was not run on it. The change is not in release 1.2. Taking it into a release needs the clock tree reworked for that placement first, judged at the tree stage and at global route with the clock report at SS, TT and FF, then the ingress check and sign-off.

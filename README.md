@@ -47,7 +47,7 @@ Open:
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
 - Clock tree by structure: the recovery's clock targets at SS are met at sign-off (run 28, above), but the tree still comes from the tree builder with the register gates at their registers' centroids, the SRAM gates at their macro pins and no dummy loads. The trunk of equal delay from the `clk` pin to the gates and leaf clusters that the recovery asked for was tried once, by hanging every gate on a register-tree net near it, and dropped (158.7 ps of skew; runs/25-tree-and-chain-trials.rst); 46 delay buffers remain: 21 one-stage chains of the tree step ahead of register gates that the tree builder brings in 12 to 25 ps early, and 25 of the tree builder's own delay buffers in 10 chains that the bypass of late buffers keeps; runs/28-release.rst lists each chain with its reason.
 - The chain ends lie further from their scan ports since the chains take whole groups of clock leaves (9 to 183 um, median about 60 um, against 15 to 60 um), for 57.7 mm of chain wire against 45.0 mm.
-- The insertion delay of `clk_media` grew from 78.9 ps to 116.7 ps at SS and its skew from 3.4 to 15.8 ps, routed wire from 640,139 to 735,895 um (+15%) and routing usage at global route from 17.6% to 20.2%, and worst slew from 286.8 to 304.5 ps at SS (limit 320 ps), all against release 1.1. The cause is in the global placement (runs/29-routability-trial.rst): on release 1.2's netlist the placer's routability mode ran 13 rounds instead of 4 and ended with a wire estimate 13.9% higher (551,117 against 483,838 um), with the time base in the south-west corner and the media capture's registers up the west edge to y = 72 um. A trial with the mode off (run 29, to global route only) gave 9.8% less global-route wire, 17.90% routing usage with no overflow, the media registers back by their pins (y = 3.0 to 9.4 um), 1.19% SLVT and 12,288.9 um2 of cells at the same setup figure; it is not in release 1.2, and its clock, ingress and hold figures were not measured. The worst slew pins are long nets of that placement: `u_ingress/_3583_` (NAND2x1) drives one pin over 75.8 um of wire against 47.5 um in release 1.1, and `u_egress/_4570_` (INVx1, LVT since the recovery) drives 18 pins over 68.3 um where release 1.1 had two repair buffers between an SLVT inverter and its pins. The recovery keeps a smaller cell's output slew under the repair target on the global routes; whether that estimate reads these nets lower than sign-off's extraction was not checked.
+- The insertion delay of `clk_media` grew from 78.9 ps to 116.7 ps at SS and its skew from 3.4 to 15.8 ps, routed wire from 640,139 to 735,895 um (+15%) and routing usage at global route from 17.6% to 20.2%, and worst slew from 286.8 to 304.5 ps at SS (limit 320 ps), all against release 1.1. The cause is in the global placement (runs/29-routability-trial.rst): on release 1.2's netlist the placer's routability mode ran 13 rounds instead of 4 and ended with a wire estimate 13.9% higher (551,117 against 483,838 um), with the time base in the south-west corner and the media capture's registers up the west edge to y = 72 um. A trial with the mode off (run 29, to global route only) gave 9.8% less global-route wire, 17.90% routing usage with no overflow, the media registers back by their pins (y = 3.0 to 9.4 um), 1.19% SLVT and 12,288.9 um2 of cells at the same setup figure and +47.7 ps of ingress slack, but the flow's clock tree on that placement came out worse on the global routes (`clk` at SS up to 461.5 ps with 94.3 ps of skew, against 428.3 and 69.8 ps on release 1.2's placement at the same stage), so the change needs the tree reworked and is not in release 1.2. The worst slew pins are long nets of that placement: `u_ingress/_3583_` (NAND2x1) drives one pin over 75.8 um of wire against 47.5 um in release 1.1, and `u_egress/_4570_` (INVx1, LVT since the recovery) drives 18 pins over 68.3 um where release 1.1 had two repair buffers between an SLVT inverter and its pins. The recovery keeps a smaller cell's output slew under the repair target on the global routes; whether that estimate reads these nets lower than sign-off's extraction was not checked.
 - Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round: an RTL change would need the locked testbench, coverage, mutation and formal runs and a new record, and the power goal is met with 14 mW to spare without it.
 - Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
