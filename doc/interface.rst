@@ -279,7 +279,7 @@ Each processed instant gives one packet of 65 beats. The header beat comes first
    * - 59:52
      - Anchored mask, bit ``s`` set when stream ``s`` was anchored at this instant
    * - 51:48
-     - 0
+     - Revision of the block (see Revisions)
    * - 47:40
      - Dropped-instant count
    * - 39:32
@@ -287,9 +287,32 @@ Each processed instant gives one packet of 65 beats. The header beat comes first
    * - 31:0
      - Instant time ``T``
 
-Sample beat ``k`` (1 to 64) carries channel ``2 k - 2`` in bits 31 to 0 and channel ``2 k - 1`` in bits 63 to 32, each as a 24-bit sample sign-extended to 32 bits. ``m_axis_tlast`` is set on beat 64. The counts in the header are those reached when the instant's processing starts, after its time stamps are examined.
+Sample beat ``k`` (1 to 64) carries channel ``2 k - 2`` in bits 31 to 0 and channel ``2 k - 1`` in bits 63 to 32, each 24-bit sample in a 32-bit slot in the format of the block's revision (see Revisions). ``m_axis_tlast`` is set on beat 64. The counts in the header are those reached when the instant's processing starts, after its time stamps are examined.
 
 After every core reset the first beat sent is a single abort beat, type 0xF with all other bits 0 and ``m_axis_tlast`` set. The packetizer must discard the packet that this beat ends, because a reset can cut an instant's packet short.
+
+Revisions
+---------
+
+The block exists in two revisions, which differ only in the sample slot format and in the revision field of the egress header. Revision 1 is made from revision 0 by a change in the metal layers alone, so software tells the two apart by the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Header bits 51:48
+     - Sample slot (bits 31:0 of the slot)
+     - Built as
+   * - 0
+     - 0
+     - sample bits 23:0 in slot bits 23:0, slot bits 31:24 copies of sample bit 23 (sign-extended)
+     - the first closure and its kit-update ECO
+   * - 1
+     - 1
+     - sample bits 23:0 in slot bits 31:8, slot bits 7:0 zero (MSB-justified)
+     - the metal-only ECO on the kit-update ECO
+
+The slot of channel ``2 k - 2`` is bits 31:0 of sample beat ``k`` and that of channel ``2 k - 1`` is bits 63:32. As an example, the sample -2 (0xFF_FFFE) is sent as 0xFFFF_FFFE in revision 0 and as 0xFFFF_FE00 in revision 1, and the full-scale sample 0x7F_FFFF as 0x007F_FFFF and 0x7FFF_FF00. In revision 1 a slot read as a signed 32-bit number is the sample times 256. Every other header field, the abort beat, the beat counts, the handshake and its timing are the same in both revisions.
 
 Resets
 ------

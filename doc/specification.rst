@@ -279,6 +279,59 @@ By the pins, the ingress port registers hang on the tree's far leaves and come i
 
 Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5 also over the macros to their M4 supply pins, M7 straps at 10.8 um, and an M8/M9 mesh at 5.4 um that forms the block's supply pins (10.8 um until run 06, whose VSS drop at table SRAM T3 by the east edge missed the 2.5% limit; run 10 read 1.46%). Signals use M1 to M7. The chip grid feeds the M9 straps at a pitch of 50 um in both directions, and that is what sign-off is given as the supply sources.
 
+Spare cells
+-----------
+
+The first closure carries groups of spare cells, so that a later functional change can be made in the metal layers alone. A hook at the end of tap insertion, before global placement, places the groups on a grid over the logic band, which it finds from the core and the macros' halos (281.88 x 102.60 um). The grid has 10 columns and 4 rows, 28.19 um apart across and 25.65 um apart up the band, and each group stands at the centre of its grid cell, in the row nearest the centre and the rows next to it. A point of the band is then at most 19.1 um from a group's centre. The spares are placed FIRM and marked dont-touch, and so is each group's tie net, so global and detailed placement, repair, the tree builder and both ECOs leave them as placed.
+
+Every input of a group is tied to the group's TIELO cell and every output is left open. A group holds 17 cells, so the 40 groups take 680 cells and 65.9 um2, 0.78% of release 1.2's 87,639 placed cells against a limit of 1.5%. The mix follows what this block's own ECOs inserted, counted on release 1.2's kit-update ECO (run 28) and its first closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Reason
+   * - TIELOx1 (RVT)
+     - 1
+     - ties the group's inputs, and gives a change a constant 0
+   * - TIEHIx1 (RVT)
+     - 1
+     - a constant 1 for a change
+   * - INVx1 (RVT)
+     - 2
+     - polarity
+   * - BUFx2 (RVT)
+     - 2
+     - hold delay, the cell that hold repair inserts (474 in the first closure)
+   * - BUFx4f (LVT)
+     - 1
+     - drive for a long or loaded net (40 inserted by the kit-update ECO)
+   * - NAND2x1, NOR2x1 (RVT)
+     - 1 each
+     - general logic
+   * - AND2x2, OR2x2 (RVT)
+     - 2 each
+     - the second gates of the kit-update ECO's split (995 AND2x2 and 229 OR2x2)
+   * - AO21x1 (RVT)
+     - 1
+     - AND-OR, as the split used 75 times
+   * - AO22x1 (RVT)
+     - 1
+     - a two-way select, with an inverter for the select
+   * - XOR2x1 (RVT)
+     - 1
+     - a conditional inversion or a compare bit
+   * - DFFHQNx1 (LVT)
+     - 1
+     - one new state bit
+
+Every spare is clean under the kit update: there is no SLVT cell, no latch or clock gate, and no AOI or OAI gate, since AO22 is an AND-OR gate with four inputs and no inversion. Gates are RVT, since spares never switch and the slower flavour leaks less. The flop is LVT like every flop of the block. The kit's drive-0.5 and smaller cells are left out, as the flow bans them everywhere.
+
+A used spare flop is clocked from the nearest leaf net of its domain's tree, which adds one sink to the tree. Sign-off's frozen clock tree of the change then lists the flop as an exception with that reason. A spare flop has no scan input and stays off the scan chains, since the stitching takes only scan flops, so a change that uses one must list it as a register that scan does not reach.
+
+The flow check holds the groups on the placed database: their count (the grid that the settings give), the mix of every group, the worst distance over the band and the share of spares. The worst distance is taken from the centre of every standard cell of the logic band, other than spares, taps and fill, to the nearest group's bounding box, and must stay within 25 um.
+
 Budgets at the slow corner
 --------------------------
 
@@ -349,3 +402,42 @@ The timing of the split layout is judged on two kinds of parasitics. The nets th
 Detailed routing is not incremental: every signal net is routed again in detail, which takes about an hour. Three ways of routing only the nets that the ECO changed were tried and failed (runs 12 and 19): with the kept wires in place, the router laid a second route over them or worked every window of the die; with the kept wires held as fixed wiring, it needed a session for each part of the die and left violations against held wires that it may not move. A net that the ECO did not change gets its signed-off global route back before detailed routing, so the router lays it on the layers of its signed-off wires and the raised extraction on which repair timed it still fits. In run 14 a new global route of the whole block moved one such net from M3 to M5 and its slew from 210.6 ps to 309.8 ps, against the 320 ps limit. Fill, the final report and the GDS follow as in the flow.
 
 The ECO's own checks are the census (no banned cell may remain), the list of changed instances against the signed-off database (at most 10% of its standard-cell instances, and no macro moved), and the checks of the first closure. Sign-off of the ECO has its own configuration with the same limits, the raised rules at every corner, and a frozen table that keeps the ports, pins, pin order, outline, clock tree and the place of every cell of the signed-off database.
+
+Metal-only ECO
+--------------
+
+Revision 1 of the block sends samples MSB-justified and carries its revision in the egress header (see the dsd2pcm interface, section Revisions). It is made on the kit-update ECO's signed-off database, the one that goes to the foundry, in the metal layers alone: only spare cells and new wires, with no cell added, removed, resized or moved, fill in place, and M8, M9 and the power grid unchanged. The frozen RTL, reference model and testbench stay as they are. The change to them is a patch in ``eco/``, which ``make`` applies to a copy under ``build/``, and the patched testbench checks every sample slot and every header's revision.
+
+The change falls on the egress formatter's FIFO write word. Each of the 16 FIFO entries stores the word through its own clock gate, so each bit of the word is one net that drives the D pins of all 16 entry flops. The mapping script (flow variant ``metal_eco``) reads the kit-update ECO's final database at the raised capacitance and finds, for each bit, that net from the entry flops by query. It walks the net's driving logic back to the sample register that revision 0 takes for the bit (``even_sample`` for bits 31:0, the interpolator's ``sample`` for bits 63:32) and rewires the pin that reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot bits
+     - Revision 0 reads
+     - Revision 1 reads
+     - Change
+   * - 7:0
+     - sample bits 7:0
+     - 0
+     - the pin moves to the nearest group's tie cell that gives the value of a 0 sample bit on that pin
+   * - 23:8
+     - sample bits 23:8
+     - sample bits 15:0
+     - the pin moves to the output net of the register eight bits down, taken in the same polarity
+   * - 30:24
+     - sample bit 23
+     - sample bits 22:16
+     - as above; where the gate that reads bit 23 serves several slot bits, it is copied onto the nearest free spare of the same cell for each bit that needs another source
+   * - 31
+     - sample bit 23
+     - sample bit 23
+     - none
+   * - header 48
+     - tie cell, 0
+     - 1
+     - the pin moves to the nearest group's TIEHI
+
+The script takes the nearest free spare of the cell that it needs. The nets whose pins changed, and only those, get new global routes and are routed in detail while every other net keeps its wires as fixed wiring, as the route repair stage does. Hold and slew misses that the change causes are repaired with spare BUFx2 and BUFx4f cells alone, wired in front of the failing pin. The final database is timed at the raised capacitance, with the banned cells banned.
+
+Revision 1 has its own sign-off configuration with the locked limits. Its frozen table is taken against the kit-update ECO's final database and keeps the cells and fill in their places, the ports, pins, pin order, outline and clock tree. Equivalence is proved against the patched RTL as synthesized again, and the patched testbench runs on the patched RTL and on the final netlist. The scan shift simulation of all 16 chains and the four-state simulations run on the final netlist, and ``make metal-eco-changes`` lists the spares used, the instances and nets whose connections changed and the nets routed again.

@@ -63,6 +63,15 @@ export OUTLINE_ASPECT      = 1.5
 export CORE_AREA           = 2.160 2.160 284.040 190.080
 export DIE_AREA            = 0 0 286.200 192.240
 
+# Spare cell groups, placed with the taps (dsd2pcm specification, Spare cells).
+# SPARE_MIX lists each group's cells, its tie cell first.
+export SPARE_PITCH      = 30
+export SPARE_ROW_LENGTH = 6
+export SPARE_MIX        = TIELOx1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1 INVx1_ASAP7_75t_R:2 \
+	BUFx2_ASAP7_75t_R:2 BUFx4f_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 \
+	AND2x2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 \
+	XOR2x1_ASAP7_75t_R:1 DFFHQNx1_ASAP7_75t_L:1
+
 # Signals on M2 to M7. M1 holds the cell pins and rails, and M8 and M9
 # carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
@@ -143,4 +152,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # at 5 ps, the flow's HOLD_SLACK_MARGIN, or where it was below, no lower.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export ROUTED_SETUP_TARGET = 53
+export SETUP_MARGIN_SWAPS  = 1
 export ROUTED_HOLD_FLOOR   = 5

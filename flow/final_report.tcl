@@ -5,6 +5,9 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Setup margin by threshold voltage on the routed layout
+# Setup margin by threshold voltage on the routed layout. A metal-only ECO
+# may change no cell, so it sets SETUP_MARGIN_SWAPS to 0.
 source [file join [file dirname [file normalize [info script]]] setup_margin.tcl]
-setup_margin_apply
+if {$::env(SETUP_MARGIN_SWAPS)} {
+  setup_margin_apply
+}

@@ -37,59 +37,6 @@ if {[dict size $nets] == 0} {
 # later ECO to keep.
 set guides [eco_save_guides]
 
-# The router rips up and routes again the nets in the windows that it works,
-# whether they have guides or not (run 19). For the route, every signal net
-# that is not in route becomes a special net, whose wires the router takes
-# as fixed, with its wires copied into special wiring and its guides gone.
-proc hold_wires {route} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $route [$net getName]]} continue
-    set wire [$net getWire]
-    $net clearGuides
-    $net setSpecial
-    lappend held $net $wire
-    if {$wire eq "NULL"} continue
-
-    set special [odb::dbSWire_create $net ROUTED]
-    # A via's box is made from the via and its place, a segment's from its
-    # layer and corners.
-    foreach shape [eco_wire_shapes $wire] {
-      odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
-    }
-    $wire detach
-  }
-
-  # With the access points that the routed database stores, the router
-  # crashed on the pins of held nets (dbITerm::setAccessPoint, run 19), so
-  # they go, as in a database read from DEF, and the router makes its own.
-  set block [ord::get_db_block]
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  return $held
-}
-
-# The held nets get their own wires back and are ordinary nets again; the
-# router marks their pins special, which they are not.
-proc release_wires {held} {
-  foreach {net wire} $held {
-    $net clearSpecial
-    foreach iterm [$net getITerms] {
-      $iterm clearSpecial
-    }
-    if {$wire ne "NULL"} {
-      $net destroySWires
-      $wire attach $net
-    }
-  }
-}
-
 foreach {name net} $nets {
   puts "route_repair: routing $name again"
   if {[llength [$net getGuides]] == 0} {
@@ -99,15 +46,7 @@ foreach {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set held [hold_wires $nets]
-set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 20 -verbose 1
-puts "route_repair: routing took [expr {([clock seconds] - $start) / 60}] min,\
-  [detailed_route_num_drvs] violations left by the router's count"
-release_wires $held
-if {![design_is_routed]} {
-  error "route_repair: nets left unrouted"
-}
+route_held_nets $nets route_repair $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 # Every other net gets its global route back, for a later ECO to keep.
 eco_restore_guides $guides $nets
 write_db $results/5_route.odb

@@ -16,3 +16,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "tapcell: $taps taps"
+
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]

@@ -315,7 +315,9 @@ proc check_design {} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match DFF* $name]} {
-      dict incr plain $name
+      if {![string match spare_* [$inst getName]]} {
+        dict incr plain $name
+      }
     } elseif {[string match SDF* $name]} {
       incr scan
       set enable [[$inst findITerm SE] getNet]
@@ -339,6 +341,114 @@ proc check_design {} {
   set synthesized [expr {$property eq "NULL" ? -1 : [$property getValue]}]
   judge [expr {$synthesized > 0 && $gates == $synthesized}] "clock gates" \
     "$gates placed, $synthesized after synthesis"
+
+  # Spare cells
+
+  set band_top [$core yMax]
+  foreach inst $macros {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - [[$inst getHalo] yMin])}]
+  }
+  set pitch [expr {round([setting SPARE_PITCH] * $dbu)}]
+  set expected [expr {int(ceil(double([$core dx]) / $pitch) * ceil(double($band_top - [$core yMin]) / $pitch))}]
+  set mix {}
+  foreach entry [setting SPARE_MIX] {
+    lassign [split $entry :] name count
+    dict set mix $name $count
+  }
+
+  set groups {}
+  set cells 0
+  set spares 0
+  set loose 0
+  set banned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master getName] eq [setting TAP_CELL_NAME]} continue
+    incr cells
+    if {![regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> group]} continue
+    incr spares
+    dict lappend groups $group $inst
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      incr loose
+    }
+    set name [$master getName]
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      incr inputs [$iterm isInputSignal]
+    }
+    if {([string match *_SL $name] && [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name])
+        || ([regexp {^(AOI|OAI|A2O1A1I|O2A1O1I)} $name] && $inputs >= 4)} {
+      incr banned
+    }
+  }
+  judge [expr {[dict size $groups] == $expected}] "spare groups" \
+    "[dict size $groups] groups, [expr {$expected}] from the grid of [setting SPARE_PITCH] um"
+
+  set wrong_mix {}
+  set untied 0
+  set boxes {}
+  dict for {group members} $groups {
+    set found {}
+    set tie_net ""
+    foreach inst $members {
+      dict incr found [[$inst getMaster] getName]
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+      lappend wrong_mix $group
+    }
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+          incr untied
+        } elseif {[$iterm isOutputSignal] && ![string match TIELO* [[$inst getMaster] getName]] && $net ne "NULL"} {
+          incr untied
+        }
+      }
+    }
+    set x1 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  judge [expr {![llength $wrong_mix]}] "spare mix" \
+    "[expr {[dict size $groups] - [llength $wrong_mix]}] of [dict size $groups] groups hold $mix[expr {[llength $wrong_mix] ? ", wrong: [lrange $wrong_mix 0 4]" : ""}]"
+  judge [expr {$untied == 0 && $loose == 0}] "spare ties" \
+    "$untied spare pins not tied to their group's TIELO or outputs not open, $loose spares not FIRM and dont-touch"
+  judge [expr {$banned == 0}] "spare kit update" "$banned spares that the kit update bans"
+
+  set share [expr {$cells ? 100.0 * $spares / $cells : 100.0}]
+  judge [expr {$share <= 1.5}] "spare share" [format "%d spares, %.2f%% of %d standard cells other than taps, at most 1.5%%" $spares $share $cells]
+
+  set worst 0.0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]
+        || [$master getName] eq [setting TAP_CELL_NAME] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$y > $band_top} continue
+    set nearest 1e30
+    foreach group_box $boxes {
+      lassign $group_box x1 y1 x2 y2
+      set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+      set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  set worst [expr {$worst / $dbu}]
+  judge [expr {[llength $boxes] && $worst <= 25.0}] "spare reach" \
+    [format "every cell of the logic band within %.1f um of a group (%s), at most 25 um" $worst $worst_name]
 
   # Supplies
 

@@ -14,7 +14,8 @@ for ram in fakeram7_256x256 fakeram_256x128; do
   sed '/^ *specify/,/^ *endspecify/d' "$rams/$ram.v" > "$build/$ram.v"
 done
 
-sources="rtl/d2p_filter_pkg.sv $(ls rtl/*.sv | grep -v d2p_filter_pkg.sv)"
+rtl=${FOURSTATE_RTL:-rtl}
+sources="$rtl/d2p_filter_pkg.sv $(ls $rtl/*.sv | grep -v d2p_filter_pkg.sv)"
 if ! iverilog -g2012 -gsupported-assertions -o "$build/fourstate.vvp" -s d2p_fourstate_tb \
   $sources "$build/fakeram7_256x256.v" "$build/fakeram_256x128.v" \
   tb/models/ICGx1_ASAP7_75t_L.v tests/fourstate/d2p_fourstate_tb.sv > "$build/compile.log" 2>&1; then
