@@ -282,9 +282,11 @@ Power grid. M1 rails with M2 follow-pins, M5 and M6 straps at a 5.4 um pitch, M5
 Spare cells
 -----------
 
-The first closure carries groups of spare cells, so that a later functional change can be made in the metal layers alone. A hook at the end of tap insertion, before global placement, places the groups on a grid over the logic band, which it finds from the core and the macros' halos (281.88 x 102.60 um). The grid has 10 columns and 4 rows, 28.19 um apart across and 25.65 um apart up the band, and each group stands at the centre of its grid cell, in the row nearest the centre and the rows next to it. A point of the band is then at most 19.1 um from a group's centre. The spares are placed FIRM and marked dont-touch, and so is each group's tie net, so global and detailed placement, repair, the tree builder and both ECOs leave them as placed.
+The first closure carries groups of spare cells, so that a later functional change can be made in the metal layers alone. A hook at the end of tap insertion, before global placement, places the groups and fixes them. The spares are placed FIRM and marked dont-touch, and so is each group's tie net, so global and detailed placement, repair, the tree builder and both ECOs leave them as placed.
 
-Every input of a group is tied to the group's TIELO cell and every output is left open. A group holds 17 cells, so the 40 groups take 680 cells and 65.9 um2, 0.78% of release 1.2's 87,639 placed cells against a limit of 1.5%. The mix follows what this block's own ECOs inserted, counted on release 1.2's kit-update ECO (run 28) and its first closure.
+The groups stand on a grid over the logic band, which the hook finds from the core and the macros' halos (281.88 x 102.60 um), and in the macro channels. The grid has 10 columns and 4 rows, 28.19 um apart across and 25.65 um apart up the band, with a group at the centre of each grid cell, so a point of the band is at most 19.1 um from a group's centre. Each of the four channels between facing macros gets two more groups, at a quarter and at three quarters of its height, since the cells at the macros' pins (the SRAM clock gates among them) sit up to 96 um above the band. A group's cells stand side by side in the row nearest its centre, and in the rows next to it where a tap is in the way.
+
+Every input of a group is tied to the group's TIELO cell and every output is left open. A group holds 19 cells, so the 48 groups take 912 cells, about 1.1% of the first closure's standard cells other than taps, against a limit of 1.5%. The mix follows what this block's own ECOs inserted, counted on release 1.2's kit-update ECO (run 28) and its first closure, and what revision 1 needs (see Metal-only ECO).
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +310,8 @@ Every input of a group is tied to the group's TIELO cell and every output is lef
      - 1
      - drive for a long or loaded net (40 inserted by the kit-update ECO)
    * - NAND2x1, NOR2x1 (RVT)
-     - 1 each
-     - general logic
+     - 2 each
+     - general logic, and the copies of shared gates that revision 1 needs
    * - AND2x2, OR2x2 (RVT)
      - 2 each
      - the second gates of the kit-update ECO's split (995 AND2x2 and 229 OR2x2)
@@ -328,9 +330,9 @@ Every input of a group is tied to the group's TIELO cell and every output is lef
 
 Every spare is clean under the kit update: there is no SLVT cell, no latch or clock gate, and no AOI or OAI gate, since AO22 is an AND-OR gate with four inputs and no inversion. Gates are RVT, since spares never switch and the slower flavour leaks less. The flop is LVT like every flop of the block. The kit's drive-0.5 and smaller cells are left out, as the flow bans them everywhere.
 
-A used spare flop is clocked from the nearest leaf net of its domain's tree, which adds one sink to the tree. Sign-off's frozen clock tree of the change then lists the flop as an exception with that reason. A spare flop has no scan input and stays off the scan chains, since the stitching takes only scan flops, so a change that uses one must list it as a register that scan does not reach.
+A used spare flop is clocked from the nearest leaf net of its domain's tree, which adds one sink to the tree. Sign-off's frozen clock tree of the change then lists the flop as an exception with that reason. A spare flop has no scan input and stays off the scan chains, since the stitching takes only scan flops, so a change that uses one must list it as a register that scan does not reach. Unused, its clock and data pins are tied low, so timing sees an unclocked register with no path to or from it.
 
-The flow check holds the groups on the placed database: their count (the grid that the settings give), the mix of every group, the worst distance over the band and the share of spares. The worst distance is taken from the centre of every standard cell of the logic band, other than spares, taps and fill, to the nearest group's bounding box, and must stay within 25 um.
+The flow check holds the groups on the placed database: their count (the grid that the settings give, and two in each channel), the mix of every group, the ties, the kit update's bans and the share of spares. It also measures the worst distance from the centre of every standard cell other than spares and taps to the nearest group's bounding box, which must stay within 25 um. The distance counts groups of any mix, so it says nothing about the cells that a particular change needs. Revision 1's needs were counted against the groups near the egress (see Metal-only ECO).
 
 Budgets at the slow corner
 --------------------------
@@ -406,9 +408,9 @@ The ECO's own checks are the census (no banned cell may remain), the list of cha
 Metal-only ECO
 --------------
 
-Revision 1 of the block sends samples MSB-justified and carries its revision in the egress header (see the dsd2pcm interface, section Revisions). It is made on the kit-update ECO's signed-off database, the one that goes to the foundry, in the metal layers alone: only spare cells and new wires, with no cell added, removed, resized or moved, fill in place, and M8, M9 and the power grid unchanged. The frozen RTL, reference model and testbench stay as they are. The change to them is a patch in ``eco/``, which ``make`` applies to a copy under ``build/``, and the patched testbench checks every sample slot and every header's revision.
+Revision 1 of the block sends samples MSB-justified and carries its revision in the egress header (see the dsd2pcm interface, section Revisions). It is made on the kit-update ECO's signed-off database, the one that goes to the foundry, in the metal layers alone: only spare cells and new wires, with no cell added, removed, resized or moved, fill in place, and M8, M9 and the power grid unchanged. Release 1.2 has no spare cells, so revision 1 starts from release 1.3's kit-update ECO. The frozen RTL, reference model and testbench stay as they are. The change to them is a patch in ``eco/``, which ``make`` applies to a copy under ``build/``, and the patched testbench checks every sample slot and every header's revision.
 
-The change falls on the egress formatter's FIFO write word. Each of the 16 FIFO entries stores the word through its own clock gate, so each bit of the word is one net that drives the D pins of all 16 entry flops. The mapping script (flow variant ``metal_eco``) reads the kit-update ECO's final database at the raised capacitance and finds, for each bit, that net from the entry flops by query. It walks the net's driving logic back to the sample register that revision 0 takes for the bit (``even_sample`` for bits 31:0, the interpolator's ``sample`` for bits 63:32) and rewires the pin that reads it.
+The change falls on the egress formatter's FIFO write word. Each of the 16 FIFO entries stores the word through its own clock gate, so each bit of the word is one net that drives the D pins of all 16 entry flops. The mapping script (flow variant ``metal_eco``) reads the kit-update ECO's final database and finds, for each bit, that net from the entry flops by query. It walks the net's driving logic back to the sample register that revision 0 takes for the bit (``even_sample`` for bits 31:0, the interpolator's ``sample`` for bits 63:32) and rewires the pin that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -421,23 +423,25 @@ The change falls on the egress formatter's FIFO write word. Each of the 16 FIFO 
      - sample bits 7:0
      - 0
      - the pin moves to the nearest group's tie cell that gives the value of a 0 sample bit on that pin
-   * - 23:8
-     - sample bits 23:8
-     - sample bits 15:0
-     - the pin moves to the output net of the register eight bits down, taken in the same polarity
-   * - 30:24
-     - sample bit 23
-     - sample bits 22:16
-     - as above; where the gate that reads bit 23 serves several slot bits, it is copied onto the nearest free spare of the same cell for each bit that needs another source
+   * - 22:8
+     - sample bits 22:8
+     - sample bits 14:0
+     - the pin moves to the output of the register eight bits down, taken in the same polarity
+   * - 30:23
+     - sample bit 23, through one gate shared by slot bits 23 to 31
+     - sample bits 22:15
+     - the shared gate is copied onto the nearest free spare of the same function, the copy reads the new bit, and this bit's next gate moves to the copy
    * - 31
      - sample bit 23
      - sample bit 23
      - none
    * - header 48
-     - tie cell, 0
+     - a tie cell's 0
      - 1
      - the pin moves to the nearest group's TIEHI
 
-The script takes the nearest free spare of the cell that it needs. The nets whose pins changed, and only those, get new global routes and are routed in detail while every other net keeps its wires as fixed wiring, as the route repair stage does. Hold and slew misses that the change causes are repaired with spare BUFx2 and BUFx4f cells alone, wired in front of the failing pin. The final database is timed at the raised capacitance, with the banned cells banned.
+Synthesis shares one gate among the nine slot bits that carry sample bit 23 in revision 0, an OR2 for the even slot and a NAND2 for the odd one, in the synthesized netlist as in release 1.2's layout. Revision 1 therefore needs 16 copies, eight of each, which is why a group holds two NAND2 and two OR2 cells. A copy may be of any flavour, since only the function must match. A gate that serves one bit alone, with no load outside that bit's logic, is rewired in place.
 
-Revision 1 has its own sign-off configuration with the locked limits. Its frozen table is taken against the kit-update ECO's final database and keeps the cells and fill in their places, the ports, pins, pin order, outline and clock tree. Equivalence is proved against the patched RTL as synthesized again, and the patched testbench runs on the patched RTL and on the final netlist. The scan shift simulation of all 16 chains and the four-state simulations run on the final netlist, and ``make metal-eco-changes`` lists the spares used, the instances and nets whose connections changed and the nets routed again.
+The nets whose pins changed, and only those, lose their wires, get new global routes, and are routed in detail while every other net keeps its wires as fixed wiring, as the route repair stage does. Release 1.2's kit-update ECO shows at least +39.9 ps of hold at FF and +226 ps of setup at SS on the sample side of the FIFO write path, so the longer wires to spares a few tens of microns away leave room. Hold and slew misses that the change causes are repaired with spare BUFx2 and BUFx4f cells alone, wired in front of the failing pin. The final database is timed at the raised capacitance, with the banned cells banned.
+
+Revision 1 has its own sign-off configuration with the locked limits. Its frozen table is taken against the kit-update ECO's final database and keeps the cells and fill in their places, the ports, pins, pin order, outline and clock tree, and every wire and via on M8, M9 and the vias from M7 up. Equivalence is proved against the patched RTL as synthesized again, and the patched testbench runs on the patched RTL and on the final netlist. The scan shift simulation of all 16 chains and the four-state simulations run on the final netlist, and ``make metal-eco-changes`` lists the spares used, the instances and nets whose connections changed and the nets routed again.

@@ -180,9 +180,24 @@ proc take_spare {function x y} {
 # nearest free TIEHI
 proc constant_net {value x y} {
   if {$value} {
-    set tie [take_spare TIEHI $x $y]
-    set net [odb::dbNet_create [ord::get_db_block] "metal_[$tie getName]"]
-    metal_connect [$tie findITerm H] $net
+    set best ""
+    set best_distance 0
+    dict for {name entry} $::spares {
+      set tie [lindex $entry 0]
+      if {[cell_function [$tie getMaster]] ne "TIEHI"} continue
+      lassign [location $tie] tie_x tie_y
+      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tie
+        set best_distance $distance
+      }
+    }
+    set net [[$best findITerm H] getNet]
+    if {$net eq "NULL"} {
+      dict set ::used [$best getName] TIEHI
+      set net [odb::dbNet_create [ord::get_db_block] "metal_[$best getName]"]
+      metal_connect [$best findITerm H] $net
+    }
     return $net
   }
   set best ""
@@ -292,6 +307,28 @@ proc serves_alone {gate bit} {
   return 1
 }
 
+# The next gate of a bit's cone after a gate, through buffers, with the
+# input pin that reads it
+proc next_in_cone {gate bit} {
+  set net [[output_iterm $gate] getNet]
+  while 1 {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists [dict get $::cones $bit] [$inst getName]]} continue
+      if {[cell_function [$inst getMaster]] eq "BUF"} {
+        set buffer $inst
+      } else {
+        return [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[output_iterm $buffer] getNet]
+  }
+}
+
 proc sample_register {bit slot_bit} {
   if {$bit < 32} {
     return [find_register "u_egress/even_sample\[$slot_bit\]"]
@@ -305,10 +342,12 @@ for {set bit 0} {$bit < 64} {incr bit} {
   set new_source [expr {$slot_bit - 8}]
   if {$old_source == $new_source} continue
 
-  # the pin of the cone that reads the old sample bit
+  # the pin of the cone that reads the old sample bit, buffers and
+  # inverters taken as wires
   set old_register [sample_register $bit $old_source]
   set found {}
   dict for {name gate} [dict get $cones $bit] {
+    if {[cell_function [$gate getMaster]] in {BUF INV}} continue
     foreach iterm [$gate getITerms] {
       if {![$iterm isInputSignal]} continue
       set source [pin_source $iterm]
@@ -318,48 +357,35 @@ for {set bit 0} {$bit < 64} {incr bit} {
     }
   }
   if {[llength $found] != 1} {
-    error "metal_eco: FIFO bit $bit reads sample bit $old_source at [llength $found] pins"
+    error "metal_eco: FIFO bit $bit reads sample bit $old_source at\
+      [lmap entry $found {[[lindex $entry 1] getInst] getName}]"
   }
   lassign [lindex $found 0] gate pin inversions
 
   # A gate that other bits' cones share is copied onto a spare, and so is
   # every gate after it on the way to the write net, up to the first that
-  # serves this bit alone.
-  set path [list $gate]
-  while {![serves_alone [lindex $path end] $bit]} {
-    set net [[output_iterm [lindex $path end]] getNet]
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [dict exists [dict get $cones $bit] [$inst getName]]} {
-        set next $inst
-      }
-    }
+  # serves this bit alone. Buffers between them are left out of the copy.
+  set path [list [list $gate ""]]
+  while {![serves_alone [lindex $path end 0] $bit]} {
+    set next [next_in_cone [lindex $path end 0] $bit]
     if {$next eq ""} {
-      error "metal_eco: FIFO bit $bit, no way from [[lindex $path end] getName] to its write net"
+      error "metal_eco: FIFO bit $bit, no way from [[lindex $path end 0] getName] to its write net"
     }
     lappend path $next
   }
-  set copies {}
-  foreach shared [lrange $path 0 end-1] {
-    lappend copies [copy_gate $shared]
-  }
-  for {set index 1} {$index < [llength $path]} {incr index} {
-    if {$index > [llength $copies]} break
-    set from [lindex $path [expr {$index - 1}]]
-    set into [lindex $path $index]
-    set copy [lindex $copies [expr {$index - 1}]]
-    set from_net [[output_iterm $from] getNet]
-    set copy_net [[output_iterm $copy] getNet]
-    foreach iterm [$into getITerms] {
-      if {[$iterm getNet] eq $from_net && [$iterm isInputSignal]} {
-        metal_connect [$into findITerm [[$iterm getMTerm] getName]] $copy_net
-      }
+  set copy ""
+  foreach step $path {
+    lassign $step inst input
+    if {$copy ne ""} {
+      metal_connect [$inst findITerm $input] [[output_iterm $copy] getNet]
+    }
+    if {$step eq [lindex $path end]} break
+    set copy [copy_gate $inst]
+    if {$step eq [lindex $path 0]} {
+      set pin [$copy findITerm [[$pin getMTerm] getName]]
     }
   }
-  if {[llength $copies]} {
-    set pin [[lindex $copies 0] findITerm [[$pin getMTerm] getName]]
-  }
+  set copies [expr {[llength $path] - 1}]
 
   # the new source: the register eight bits down in the same polarity, or
   # the constant that a 0 sample bit gives. The register's output is QN.
@@ -385,7 +411,7 @@ for {set bit 0} {$bit < 64} {incr bit} {
     }
   }
   puts "metal_eco: FIFO bit $bit from [expr {$new_source < 0 ? "constant" : "sample bit $new_source"}]\
-    at [[$pin getInst] getName]/[[$pin getMTerm] getName], [llength $copies] gates copied"
+    at [[$pin getInst] getName]/[[$pin getMTerm] getName], $copies gates copied"
   metal_connect $pin $net
 }
 

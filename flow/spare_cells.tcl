@@ -36,6 +36,36 @@ puts [format "spare cells: band %.2f x %.2f um, %d x %d groups, %.2f x %.2f um a
   [expr {double($band_x2 - $band_x1) / $dbu}] [expr {double($band_y2 - $band_y1) / $dbu}] \
   $columns $grid_rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
 
+set centres {}
+for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend centres [format "b%d_%d" $column $row_index] \
+      [expr {$band_x1 + ($column + 0.5) * $step_x}] [expr {$band_y1 + ($row_index + 0.5) * $step_y}]
+  }
+}
+
+# Two groups in each macro channel, at a quarter and three quarters of its
+# height, for the cells at the macros' pins
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set macros [lsort -integer -index 0 $macros]
+set channels 0
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+  set x1 [expr {[[[lindex $west 1] getBBox] xMax] + [[[lindex $west 1] getHalo] xMax]}]
+  set x2 [expr {[[[lindex $east 1] getBBox] xMin] - [[[lindex $east 1] getHalo] xMin]}]
+  if {$x2 - $x1 < 5 * $dbu} continue
+  foreach part {0.25 0.75} index {0 1} {
+    lappend centres "c${channels}_$index" [expr {($x1 + $x2) / 2.0}] \
+      [expr {$band_y2 + $part * ([$core yMax] - $band_y2)}]
+  }
+  incr channels
+}
+puts "spare cells: $channels macro channels"
+
 # The supplies are joined here, since global_connect passes over a cell
 # once it is dont-touch.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -62,9 +92,7 @@ if {![string match TIELO* [$tie_master getName]]} {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $band_y1 && [$box yMax] <= $band_y2} {
-    dict set rows [$box yMin] $row
-  }
+  dict lappend rows [$box yMin] $row
 }
 set row_ys [lsort -integer [dict keys $rows]]
 set taken {}
@@ -105,68 +133,68 @@ proc free_at {y x1 x2} {
 set row_length [expr {round($::env(SPARE_ROW_LENGTH) * $dbu)}]
 set spares 0
 set fixed {}
-for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set group [format "%d_%d" $column $row_index]
-    set centre_x [expr {$band_x1 + ($column + 0.5) * $step_x}]
-    set centre_y [expr {$band_y1 + ($row_index + 0.5) * $step_y}]
-
-    set by_distance {}
-    foreach y $row_ys {
-      lappend by_distance [list [expr {abs($y - $centre_y)}] $y]
-    }
-    set nearest [lmap pair [lsort -real -index 0 $by_distance] {lindex $pair 1}]
-    set cells $group_cells
-    set tie ""
-    set tie_net ""
-    set placed {}
-    foreach y $nearest {
-      if {![llength $cells]} break
-      set row [dict get $rows $y]
-      set site_width [[$row getSite] getWidth]
-      set origin_x [lindex [$row getOrigin] 0]
-      set x [expr {$origin_x + round(($centre_x - $row_length / 2.0 - $origin_x) / $site_width) * $site_width}]
-      set end [expr {$x + $row_length}]
-      while {[llength $cells] && $x < $end} {
-        set master [lindex $cells 0]
-        set width [$master getWidth]
-        if {![free_at $y $x [expr {$x + $width}]]} {
-          set x [expr {$x + $site_width}]
-          continue
-        }
-        set short [regsub {_ASAP7_75t_.*$} [$master getName] ""]
-        set name [format "spare_%s_%s_%d" $group $short [llength $cells]]
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend placed $inst
-        dict lappend taken $y [list $x [expr {$x + $width}]]
-        incr spares
-
-        if {$tie eq ""} {
-          set tie $inst
-          set tie_net [odb::dbNet_create $block "spare_${group}_tie_low"]
-          [$tie findITerm L] connect $tie_net
-        } else {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-              $iterm connect $tie_net
-            }
-          }
-        }
-        set cells [lrange $cells 1 end]
-        set x [expr {$x + $width}]
+foreach {group centre_x centre_y} $centres {
+  set by_distance {}
+  foreach y $row_ys {
+    lappend by_distance [list [expr {abs($y - $centre_y)}] $y]
+  }
+  set nearest [lmap pair [lsort -real -index 0 $by_distance] {lindex $pair 1}]
+  set cells $group_cells
+  set tie_net ""
+  set placed {}
+  foreach y $nearest {
+    if {![llength $cells]} break
+    set row ""
+    foreach segment [dict get $rows $y] {
+      set box [$segment getBBox]
+      if {[$box xMin] <= $centre_x && [$box xMax] >= $centre_x} {
+        set row $segment
       }
     }
-    if {[llength $cells]} {
-      error "spare cells: no room for group $group"
+    if {$row eq ""} continue
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$origin_x + round(($centre_x - $row_length / 2.0 - $origin_x) / $site_width) * $site_width}]
+    set x [expr {max($x, [$box xMin])}]
+    set end [expr {min($x + $row_length, [$box xMax])}]
+    while {[llength $cells] && $x < $end} {
+      set master [lindex $cells 0]
+      set width [$master getWidth]
+      if {$x + $width > [$box xMax] || ![free_at $y $x [expr {$x + $width}]]} {
+        set x [expr {$x + $site_width}]
+        continue
+      }
+      set short [regsub {_ASAP7_75t_.*$} [$master getName] ""]
+      set inst [odb::dbInst_create $block $master [format "spare_%s_%s_%d" $group $short [llength $cells]]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend placed $inst
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      incr spares
+
+      if {$tie_net eq ""} {
+        set tie_net [odb::dbNet_create $block "spare_${group}_tie_low"]
+        [$inst findITerm L] connect $tie_net
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      set cells [lrange $cells 1 end]
+      set x [expr {$x + $width}]
     }
-    lappend fixed {*}$placed $tie_net
   }
+  if {[llength $cells]} {
+    error "spare cells: no room for group $group"
+  }
+  lappend fixed {*}$placed $tie_net
 }
 global_connect
 foreach object $fixed {
   $object setDoNotTouch 1
 }
-puts "spare cells: [expr {$columns * $grid_rows}] groups, $spares cells"
+puts "spare cells: [expr {[llength $centres] / 3}] groups, $spares cells"

@@ -349,7 +349,12 @@ proc check_design {} {
     set band_top [expr {min($band_top, [[$inst getBBox] yMin] - [[$inst getHalo] yMin])}]
   }
   set pitch [expr {round([setting SPARE_PITCH] * $dbu)}]
-  set expected [expr {int(ceil(double([$core dx]) / $pitch) * ceil(double($band_top - [$core yMin]) / $pitch))}]
+  set channel_count 0
+  foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+    set gap [expr {[[$east getBBox] xMin] - [[$east getHalo] xMin] - [[$west getBBox] xMax] - [[$west getHalo] xMax]}]
+    incr channel_count [expr {$gap >= 5 * $dbu}]
+  }
+  set expected [expr {int(ceil(double([$core dx]) / $pitch) * ceil(double($band_top - [$core yMin]) / $pitch)) + 2 * $channel_count}]
   set mix {}
   foreach entry [setting SPARE_MIX] {
     lassign [split $entry :] name count
@@ -365,7 +370,7 @@ proc check_design {} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master getName] eq [setting TAP_CELL_NAME]} continue
     incr cells
-    if {![regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> group]} continue
+    if {![regexp {^spare_([bc][0-9]+_[0-9]+)_} [$inst getName] -> group]} continue
     incr spares
     dict lappend groups $group $inst
     if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
@@ -382,7 +387,7 @@ proc check_design {} {
     }
   }
   judge [expr {[dict size $groups] == $expected}] "spare groups" \
-    "[dict size $groups] groups, [expr {$expected}] from the grid of [setting SPARE_PITCH] um"
+    "[dict size $groups] groups, $expected from the grid of [setting SPARE_PITCH] um and two in each of $channel_count channels"
 
   set wrong_mix {}
   set untied 0
@@ -415,9 +420,9 @@ proc check_design {} {
     set y2 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
     lappend boxes [list $x1 $y1 $x2 $y2]
   }
-  judge [expr {![llength $wrong_mix]}] "spare mix" \
+  judge [expr {[dict size $groups] && ![llength $wrong_mix]}] "spare mix" \
     "[expr {[dict size $groups] - [llength $wrong_mix]}] of [dict size $groups] groups hold $mix[expr {[llength $wrong_mix] ? ", wrong: [lrange $wrong_mix 0 4]" : ""}]"
-  judge [expr {$untied == 0 && $loose == 0}] "spare ties" \
+  judge [expr {$spares && $untied == 0 && $loose == 0}] "spare ties" \
     "$untied spare pins not tied to their group's TIELO or outputs not open, $loose spares not FIRM and dont-touch"
   judge [expr {$banned == 0}] "spare kit update" "$banned spares that the kit update bans"
 
@@ -433,7 +438,6 @@ proc check_design {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {$y > $band_top} continue
     set nearest 1e30
     foreach group_box $boxes {
       lassign $group_box x1 y1 x2 y2
@@ -448,7 +452,7 @@ proc check_design {} {
   }
   set worst [expr {$worst / $dbu}]
   judge [expr {[llength $boxes] && $worst <= 25.0}] "spare reach" \
-    [format "every cell of the logic band within %.1f um of a group (%s), at most 25 um" $worst $worst_name]
+    [format "every standard cell within %.1f um of a group (%s), at most 25 um" $worst $worst_name]
 
   # Supplies
 

@@ -28,11 +28,13 @@ rcx = "build/kit/rcx_patterns.rules"
 name = "FF"
 rcx = "build/kit/rcx_patterns.rules"
 
-# The same cells and fill in the same places, and pins, outline, ports and
-# the clock tree as the kit-update ECO left them
+# The same cells and fill in the same places, pins, outline, ports and the
+# clock tree as the kit-update ECO left them, and the supply mesh above M7
+# untouched
 [frozen]
 start = "build/flow/results/asap7/dsd2pcm/$start/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # Power and cell-area goals of the kit-update ECO
 [[goal]]
