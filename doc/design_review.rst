@@ -96,3 +96,39 @@ After release 1.1 the RTL was read again against sign-off's power figure, split 
      - moderate
      - Each SRAM wrapper puts a clock gate ahead of its macro, enabled by the macro's chip enable. The gate never opens in reset, and the macro keeps its last read data while its clock is stopped.
      - The twelve bench runs with the released testbench, coverage, the mutation check, ``make formal``, and the power by group of the next sign-off run.
+
+Spare cells and revision 1
+--------------------------
+
+The plans of the spare-cell groups and of the metal-only ECO (specification, sections Spare cells and Metal-only ECO) were read before either was built, against the statement of work, the specification and release 1.2's databases (run 28). The reading traced the FIFO write cones in the kit-update ECO's netlist, ran the group placement on a placed database, timed the write path, and ran the tree builder with the spare flops in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Synthesis shares one gate among the slot bits that carry sample bit 23 in revision 0: an OR2 (``u_egress/_4327_``) reads ``even_sample[23]`` for slot bits 23 to 31, and a NAND2 (``u_egress/_4225_``) reads the interpolator's ``sample[23]`` for slot bits 55 to 63. The plan's table moved the pin of slot bit 23 in place, which also moves slot bit 31 to sample bit 15, so full scale 0x7F_FFFF would go out as 0xFFFF_FF00. The shared gates are LVT and the spares RVT, so a copy of the same cell does not exist.
+     - serious
+     - The table gives slot bits 23 to 30 and 55 to 62 a copy of the shared gate, 16 copies in all. Copies match the gate's function, of any flavour. A gate is rewired in place only when no other bit's logic and no load outside its bit's logic uses it.
+     - Equivalence of revision 1 against the patched RTL as synthesized again. The patched testbench's ``full_scale`` run with 0x7F_FFFF and 0x80_0000 in both slots.
+   * - With one NAND2 in a group, the eight NAND2 copies come from eight groups, 16 to 48 um from the gates that they feed, and four of the eight OR2 copies from 26 to 40 um. The 25 um measure passes, since it asks for a group of any mix.
+     - serious
+     - Two NAND2 and two NOR2 in every group, beside the two AND2 and two OR2. The specification states the mix against revision 1's needs. The mapping script prints each spare that it takes and its distance.
+     - The mapping script's log in the metal-only ECO's run.
+   * - 3,064 cells stand in the macro channels above the logic band, 567 of them more than 25 um from it, the eight SRAM clock gates among them at 96 um from the nearest group. A change to an SRAM enable has no spare in reach.
+     - moderate
+     - Two groups in each channel, at a quarter and three quarters of its height, and the reach is measured over every standard cell.
+     - The flow check's spare items on the placed database.
+   * - Release 1.2's databases hold no spare cell, so revision 1 cannot be made on them in metal alone.
+     - moderate
+     - Revision 1 starts from release 1.3's kit-update ECO, whose first closure carries the groups. The specification says so.
+     - The release run of release 1.3 with all three configurations.
+   * - The frozen table of revision 1 keeps cells, fill, ports, pins, outline and the clock tree, but no layer, so a changed supply strap or via above M7 would pass.
+     - minor
+     - The frozen table also keeps every shape on V7, M8, V8 and M9, which carry only the supply.
+     - Sign-off's frozen check of revision 1.
+
+Items that the reading could not settle were left to the first runs: whether sign-off accepts the unclocked spare flops (their clock and data pins are tied low, and OpenSTA lists them as unclocked), routing some 80 changed nets with every other net held, equivalence on a real revision 1 netlist, and the slew on the two control nets that gain eight loads each.
