@@ -89,6 +89,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # spread over the core, with less global-route usage (17.64% against 17.91%)
 # and 5 ps more setup slack at global route (run 09 trials).
 export PLACE_DENSITY        = 0.50
+# The placer's routability mode chased a congestion estimate that it never
+# reached on this netlist (18 rounds with the spare cells in, HPWL 526,225
+# um against 489,288 without it) and left 15% more wire, though global
+# route has no overflow either way (runs 29 and 30). With the mode on, the
+# lanes' early registers also pulled the table SRAMs' due time to 313 ps,
+# before any net of the register tree could bring their clocks (run 30).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Repair puts long-wire buffers over the macros, up to 42 um from a free row
