@@ -18,8 +18,9 @@ metal-sources:
 	done
 	$(PYTHON) eco/metal_design.py design.json $(METAL_SOURCES) --out $(METAL_DIR)/design.json
 
-# The patched testbench on the patched RTL
-metal-bench: metal-sources
+# The patched testbench on the patched RTL. The configuration names the
+# raised extraction rules at every corner, so they are written first.
+metal-bench: metal-sources kit-files
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/metal-bench
 
 # The patched RTL synthesized again, as the equivalence check's reference
