@@ -314,6 +314,11 @@ After the first sign-off, the late kit release bans SLVT flip-flops, latches and
 
 The worst setup slack at SS is +30.8 ps, inside the block (``u_core_reset/stage[2]`` to a lane's ``entry_r`` register), and +34.8 ps on the stream inputs into their port registers; the worst hold slack at FF is +8.9 ps, on a scan hop in lane 5. The skew of ``clk`` at the port registers is 26.0 ps at SS. The port registers stand 4.3 to 15.9 um from their pins, and ``m_axis_tready`` uses 414.0 ps of its 472 ps budget at SS. ``clk_media`` has 121.9 ps of insertion and 17.7 ps of skew at SS. The static drop is 1.16% on VSS and 0.85% on VDD at 62.80 mW (estimates). The clock slew at TT reaches 59.8 ps on one time-base register, against sign-off's 60 ps. The README gives the ECO's other results.
 
+Revision 1
+----------
+
+Revision 1 is a change in the metal layers alone, made on the kit-update ECO's database (the specification, section Metal-only ECO). The pins, their layers and places, the outline, the supply mesh, the macro row and every cell's place are those of the kit-update ECO, so the LEF abstract and the floorplan above stand for it too. What changes at the ports is the content of the egress stream: each sample is sent MSB-justified in its 32-bit slot (sample bits 23:0 in slot bits 31:8, zeros in bits 7:0), and bits 51:48 of every header beat carry the revision, 1, where revision 0 sends 0 (the dsd2pcm interface, section Revisions). The beat counts, the abort beat, the handshake and its timing are unchanged, so the port budgets above hold. The packetizer must take the sample format from the header's revision field. The chip takes timing models, parasitics and netlist from the ``metal_eco`` views, since the rewired nets differ from the kit-update ECO's.
+
 Estimates
 ---------
 

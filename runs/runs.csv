@@ -28,3 +28,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 27-margin-record,6038678 then 12ed5c2 (run 26 clone resumed from its routed first closure),"final steps with the setup margin step, closure check, kit-update ECO, checks and sign-off with --record","+53.2 (SS, sign-off base); +30.8 (ECO)",0.0,"+4.6 (FF, base); +8.9 (ECO)",0,0,12393 (base); 12506 (ECO),87639 (base); 89231 (ECO),"SIGNOFF PASS both, every own check passed; power 62.293 / 62.803 mW; SLVT 2.00 / 2.05%; clk SS 386.1/63.4 and 395.0/65.4 ps; scan-hop hold buffers 248 / 257; first form of the setup step dropped the router patches (routing check failed), fixed in 12ed5c2"
 28-release,"68ff2bb (fresh clone, empty build folder)","make signoff SIGNOFF_FLAGS=--release: first closure synthesis to GDS, closure check, kit-update ECO, checks and sign-off of both","+53.2 (SS, sign-off base); +30.8 (ECO)",0.0,"+4.6 (FF, base); +8.9 (ECO)",0,0,12393 (base); 12506 (ECO),87639 (base); 89231 (ECO),"release 1.2: SIGNOFF PASS both with the release bars (29 / 30 passed), every own check passed, figures equal to run 27's; first closure byte for byte run 26/27's; 3 h 58 min; make handoff at 052d86b"
 29-routability-trial,68ff2bb with GPL_ROUTABILITY_DRIVEN=0 on the command line,"trial: placement, clock tree and global route without the placer's routability mode (not routed, not in a release)","+45.5 (SS, global route estimate)",,"+7.8 (FF, global route estimate)",0,,12289 (global route),87361 (global route),"HPWL after detailed placement 488,135 um against 551,117; global-route wire 804,304 against 892,112 um; usage 17.90% against 20.23%; SLVT 1.19%; media registers y 3.0 to 9.4 um, clk_media 88.4 ps; ingress +47.7 ps; clk at SS on the global routes 367.2 to 461.5 ps, skew 94.3 ps (tr3: 428.3, 69.8): layout checks failed on the clock report"
+30-spare-cells,7709e0f to 4996546 (trial clones; first record attempt from a fresh clone of ed2a56f),"trials: placement with spares with and without the routability mode, tree and global route without it; record attempt stopped in the tree step; mapping script on a development copy of run 28's kit-update ECO",,,,0,,,,"spare placement HPWL 526,225 um (mode on, 18 rounds) against 489,288 um (mode off); mode-off trial clk at SS on global routes 368.0 to 441.9 ps, skew 73.9 ps; mode-on record attempt: no register-tree net brings table SRAMs T2/T3 in time (due 313.0 ps, best 322.6 ps); flow check spare items 0 misses on the attempt's placement (48 groups, 912 spares, 1.07%, reach 22.8 um), 3 misses on a copy with a group removed; mapping 130 pins, 19 spares, equivalence pass on the mapped netlist and fail (992 registers) on the unmapped one"
