@@ -608,12 +608,13 @@ foreach net [free_tree clk] {
 }
 set candidates [lsort -real -decreasing -index 2 $candidates]
 
-set channels {}
-set margin 5.0
-foreach {west east} $srams {
+# A pair is due by the earliest arrival of the registers that take its
+# read data, less a margin, at both corners.
+set ::sram_margin 5.0
+proc pair_target {pair} {
   set slow {}
   set fast {}
-  foreach sram [list $west $east] {
+  foreach sram $pair {
     foreach register [read_captures $sram] {
       set clock [$register findITerm CLK]
       lappend slow [arrival $clock max]
@@ -621,9 +622,16 @@ foreach {west east} $srams {
     }
   }
   if {![llength $slow]} {
-    error "clock tree: no register takes the read data of [$west getName]"
+    error "clock tree: no register takes the read data of [[lindex $pair 0] getName]"
   }
-  set target [list [expr {[tcl::mathfunc::min {*}$slow] - $margin}] [expr {[tcl::mathfunc::min {*}$fast] - $margin}]]
+  return [list [expr {[tcl::mathfunc::min {*}$slow] - $::sram_margin}] \
+    [expr {[tcl::mathfunc::min {*}$fast] - $::sram_margin}] [llength $slow]]
+}
+
+set channels {}
+foreach {west east} $srams {
+  lassign [pair_target [list $west $east]] due_slow due_fast captures
+  set target [list $due_slow $due_fast]
 
   # The branch ends on the two SRAM clock gates that pre_cts.tcl took off
   # the tree and put by the clock pins, and arrival is judged at the macros'
@@ -644,9 +652,9 @@ foreach {west east} $srams {
   set mouth [expr {[microns [[$west getBBox] yMin]] - 1.0}]
   set name clksram_[llength $channels]
   lappend channels [dict create name $name input $gates mouth [list $x $mouth] \
-    pins $pins target $target branch {}]
+    pins $pins target $target branch {} srams [list $west $east]]
   puts [format "clock tree: %s and %s due by %.1f ps (slow) and %.1f ps (fast), %d registers take their data" \
-    [$west getName] [$east getName] {*}$target [llength $slow]]
+    [$west getName] [$east getName] {*}$target $captures]
 }
 
 # The branch up to a pair's top buffer starts on a candidate net, with a
@@ -738,6 +746,62 @@ foreach channel $sram_channels {
   lappend rankings [lrange $ranked $first end]
 }
 
+# When no net of the register tree brings a pair in time, a few leaves of
+# the registers that take its data come early, on a short branch of their
+# lane's tree (run 31: one lane leaf at 312 ps at the slow corner, against
+# 329 ps and more for the rest, where no net reached the table pair's mouth
+# before 322 ps). Each leaf buffer that feeds such a register within 10 ps
+# of the earliest candidate's arrival, as predicted or as last hung, at
+# either corner then gets one stage ahead of it, up to three times for each
+# pair. The pair's due time is taken again, and the pair starts again from
+# the latest candidate predicted in time.
+set ::delayed_pairs {}
+proc delay_early_leaves {index ranked} {
+  global sram_channels
+  set channel [lindex $sram_channels $index]
+  if {[dict exists $::delayed_pairs $index] && [dict get $::delayed_pairs $index] >= 3} {
+    error "clock tree: no register tree net brings [dict get $channel name] in time"
+  }
+  dict incr ::delayed_pairs $index
+  lassign [lindex $ranked end] earliest_slow earliest_fast
+  set pin [latest_pin $channel]
+  set bound_slow [expr {max($earliest_slow, [arrival $pin max]) + $::sram_margin + 10.0}]
+  set bound_fast [expr {max($earliest_fast, [arrival $pin min]) + $::sram_margin + 10.0}]
+  set leaves {}
+  foreach sram [dict get $channel srams] {
+    foreach register [read_captures $sram] {
+      set clock [$register findITerm CLK]
+      if {[arrival $clock max] < $bound_slow || [arrival $clock min] < $bound_fast} {
+        dict set leaves [[$clock getNet] getName] [$clock getNet]
+      }
+    }
+  }
+  foreach {name net} $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "clock tree: $name, early for [dict get $channel name], has no leaf buffer"
+    }
+    delay_chain clkleaf_delay_[llength [dict keys $::leaf_delays]] [$driver findITerm A] 1
+    dict set ::leaf_delays $name 1
+  }
+  estimate_parasitics -placement
+  set channels {}
+  foreach other $sram_channels {
+    lassign [pair_target [dict get $other srams]] due_slow due_fast
+    lappend channels [dict replace $other target [list $due_slow $due_fast]]
+  }
+  set sram_channels $channels
+  lassign [dict get [lindex $sram_channels $index] target] due_slow due_fast
+  puts [format "clock tree: %d leaves a stage later for %s, now due by %.1f ps (slow) and %.1f ps (fast)" \
+    [dict size $leaves] [dict get $channel name] $due_slow $due_fast]
+  set position 0
+  while {$position < [llength $ranked] - 1 && [lindex $ranked $position 0] > $due_slow - 20.0} {
+    incr position
+  }
+  return $position
+}
+set ::leaf_delays {}
+
 # A pair that comes in late skips to the first candidate predicted earlier
 # by what it missed.
 set positions [lrepeat [llength $sram_channels] 0]
@@ -762,7 +826,7 @@ while {1} {
         incr position
       }
       if {$position >= [llength $ranked]} {
-        error "clock tree: no register tree net brings [dict get $channel name] in time"
+        set position [delay_early_leaves $index $ranked]
       }
       lset positions $index $position
       hang $index [lindex $ranked $position 2]
