@@ -30,6 +30,20 @@ A clone of 7709e0f took release 1.2's synthesis and floorplan results and ran th
 
 With the mode off, the trial went on to the tree and global route. The clock report at SS on its global routes gave ``clk`` at 368.0 to 441.9 ps with 73.9 ps of skew, against run 29's 367.2 to 461.5 ps and 94.3 ps on release 1.2's netlist without spares, and against 428.3 ps and 69.8 ps for release 1.2's own placement at the same stage. Release 1.2 came 42.2 ps earlier and 6.4 ps tighter at sign-off than at global route, so this trial would sit near the 400 ps limit there.
 
+The tree on the placement without the mode
+------------------------------------------
+
+The mode-off trial's tree was taken apart on its global routes, with the trial of run 29 and release 1.2 beside it (scripts outside the project that walk every clock path at SS). Its latest registers are the free-running ones (377.7 to 437.3 ps), under three level-4 buffers whose stages take 53 to 58 ps with 64 to 85 ps of input slew, against 37 to 40 ps elsewhere. The window and table SRAM branches of two pairs hang on ``delaynet_30_clk``, inside the free trunk's delay chain, with their first buffer 50 um out, which raises the slew into the next delay buffer from 10.8 to 28.3 ps and the latest free registers by about 16 ps (418.1 ps without the SRAM branches, 434.5 ps with them). Lane gate groups whose registers lie in two places (lane 0: offset registers at x = 20 to 50 um, the rest at 190 to 275 um) get tree levels 80 to 120 um long and 30 to 55 ps of spread. Underneath, the tree step balances on the placement estimate, with clock wires at M5's resistance, while the global routes read long clock wires much later: without the far-register, ingress and SRAM sections, the same tree read 349 to 406 ps at the placement estimate and 362 to 426 ps on global routes.
+
+One change was tried to global route on that placement: a register branch starts with a buffer beside the driver of the net it hangs on, so the net carries one more pin and no branch wire. It moved ``clk`` at SS from 441.9 to 438.5 ps and the skew from 73.9 to 70.5 ps, with the worst clock slew 5 ps higher, and is not taken. Splitting slow tree nets into twins (latest 445.9 ps), hanging late gates higher up with the delay buffers on the latest path bypassed (442.0 ps) and repeaters on tree wires over 60 um (476.4 ps) were judged on a clock-only global route of the tree stage against its own baseline of 426.0 ps, and each made it worse. The next step that follows from the analysis is to keep the SRAM branches off the free trunk's delay chain; it was not tried.
+
+Clock slew of the kit-update ECO
+--------------------------------
+
+Release 1.2's kit-update ECO had 59.8 ps of clock slew at TT on ``u_time_base/g_stream[0].stamp[17]`` against sign-off's 60 ps (the first closure 53.7 ps). Sign-off takes the larger of rise and fall slew at every register and macro clock pin at TT, and an OpenROAD session with its libraries, its extraction and the flow's SDC gave the same 53.717 and 59.835 ps. The pin hangs on ``clknet_2_1_0_u_time_base/g_stream[0].stamp_gated_clk``, a BUFx16f leaf buffer below stream 0's stamp gate with 12 SDFHx1 loads and 71.3 um of wire on M2 and M3, 67% of its 17.94 fF load. The tree builder put the buffer at its branch point, 21 um east of its registers' centroid and 47.9 um from ``stamp[17]``, and the driver's own output slew is 13.1 ps: the rest builds up along the wire. In the ECO no cell moved or changed there, and 86% of the rise (+5.3 ps) is the raised capacitance, 14% (+0.8 ps) the net's new route. Five pins came within 5 ps of the limit in the ECO, all stamp registers of streams 0 and 3.
+
+A larger gate or leaf buffer changes nothing there (59.8 and 58.5 ps with the ECO's extraction). Moving the leaf buffer to its registers' centroid gives about 24 ps by estimate. On the placement without the routability mode, the trial's tree already gives 18.8 ps at TT on that pin, since the time base no longer spreads its stamp registers across the south-west corner.
+
 Design review of the plan
 -------------------------
 

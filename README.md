@@ -8,7 +8,7 @@ The picture is the routed first closure of run 27, whose final database the rele
 
 ## Targets and results
 
-The block exists in two configurations. The first closure is the flow's own result (variant `base`). The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO).
+The block exists in two configurations, and release 1.3 adds a third. The first closure is the flow's own result (variant `base`). The kit-update ECO (variant `kit_eco`) is a script on that signed-off database: the late kit release bans SLVT sequential cells and every AOI or OAI gate of four or more inputs, and raises the capacitance of M2 to M7 by 10% (specification, section Kit-update ECO). Revision 1 (variant `metal_eco`) is a functional change made on the kit-update ECO's database in the metal layers alone, from spare cells that the first closure carries: samples go out MSB-justified and the egress header carries the block's revision (interface, section Revisions; specification, sections Spare cells and Metal-only ECO). Release 1.3 is not yet declared, and the table below is release 1.2's, which has no spare cells and no revision 1.
 
 The figures below are run 28's: the release run of release 1.2, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 68ff2bb with an empty build folder, which gave SIGNOFF PASS with the release bars for both configurations with every own check passing (runs/28-release.rst). Every figure that it measured equals run 27's record in runs/signoff.csv (runs/27-margin-record.rst, with the full before-and-after tables against release 1.1). Release 1.1's figures are in runs/23-release.rst. Figures of the SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates.
 
@@ -41,7 +41,19 @@ Closed: specification, interface and design review table; table generator; full-
 
 Power and area recovery after release 1.1, in release 1.2: sign-off's power figure split by group on its own workload (`make power-groups`, run 24), which put 23.7 mW of release 1.1's 80.5 mW on the SRAM clock pins and 7.9 mW on the clock tree with its delay chains and dummy loads; a clock gate ahead of each SRAM (RTL, commit afad256); the SRAM gates sized to ICGx4 by their macro pins and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads, and the tree builder's late delay buffers bypassed; scan chains that take whole groups of clock leaves below one parent buffer, with a hold margin of 10 ps for the hops between leaves of one parent sized from run 23's change of hold slack between global route and sign-off, where the other hops keep 15 ps; SLVT cells swapped for their LVT twins and cells one size down on the global routes wherever setup keeps its 45 ps margin (`flow/power_recovery.tcl`); the recovery's power and cell-area goals in both sign-off files and its clock targets in the clock report at SS. Trial tr3 at global route (run 25): 248 hold buffers on scan hops (release 1.1: 4,017), SLVT 1.92% (17.89%), 12,435 um2 of cells (12,715.4), setup +45.0 ps at SS, hold +7.4 ps at FF, ingress +49.0 ps. Since run 26: a setup step on the routed layout in the final step (`flow/setup_margin.tcl`), which extracts a copy of the database in a session of its own and puts every combinational cell of a path under release 1.1's setup figure on its SLVT twin of the same footprint, with no wire or place changed (69 cells in the first closure, 33 in the ECO, run 27); and in the kit-update ECO every start cell keeps its place, a cell that repair made wider going back to its start footprint where it does not fit. Run 27 recorded both configurations with SIGNOFF PASS and every own check passing: power 62.293 and 62.803 mW, cell area 12,393.0 and 12,506.5 um2, setup +53.2 and +30.8 ps at SS, hold +4.6 and +8.9 ps at FF, SLVT 2.00% and 2.05%, `clk` at SS up to 386.1 and 395.0 ps with 63.4 and 65.4 ps of skew, 248 and 257 hold buffers on scan hops (release 1.1: 4,017 and 4,140), clock network power 18.3 and 18.5 mW at TT against 35.5 and 35.7 mW (runs/27-margin-record.rst). Release 1.2 (run 28): `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 68ff2bb gave SIGNOFF PASS with the release bars for both configurations with every own check passing and every figure equal to run 27's, and `make handoff` built the views of both from its databases (runs/28-release.rst); the integration notes give run 28's figures.
 
+Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
+- Spare cells: `flow/spare_cells.tcl` places 48 groups of 19 cells (40 on a grid over the logic band, two in each macro channel) after the taps, tied to their group's TIELO, FIRM and dont-touch; the mix, with its reasons, is in the specification. The flow check holds their count, mix, ties, the kit update's bans, their share (912 spares, 1.07% of the standard cells other than taps) and their reach (every standard cell within 22.8 um of a group on run 30's placement, limit 25 um), and was seen failing on a copy with a group removed and an input untied (runs/30-spare-cells.rst).
+- Revision 1: `eco/revision1_rtl.patch` and `eco/revision1_bench.patch` (reference model and testbench, written from the interface by a different author), applied by `make metal-sources` to a copy under build/metal; `make metal-bench` runs the patched testbench on the patched RTL in CI beside the frozen one (all twelve runs pass; each bench fails all twelve runs on the other revision's RTL). `signoff/dsd2pcm_metal.toml` is its sign-off configuration, frozen against the kit-update ECO's final database on `base_layers`, ports, pins, pin order, outline, clock tree and the layers V7 to M9.
+- The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). It has not yet run on a flow database.
+- The design review of both plans (doc/design_review.rst, section Spare cells and revision 1) found five faults, each fixed as listed there.
+- Placement without the placer's routability mode (flow/config.mk, with the reason), and a tree step that delays the early leaves of an SRAM pair's capturing registers when no net brings the pair in time (run 30 and run 31).
+- `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
+
 Open:
+- Release 1.3 is not declared. Run 31, the record run of the whole flow with the spare cells in (a fresh clone of commit 4996546, resumed at the tree step with commit 1143598 after the tree step stopped on the table SRAMs), had not finished at this commit; its first closure, kit-update ECO and revision 1 are unmeasured, and so are the spare cells' cost in area, leakage, utilization and setup against run 28.
+- Hold and slew repair with spare buffers after the metal-only change is described in the specification but not written: the mapping script has no such step yet. Release 1.2's kit-update ECO shows +39.9 ps of hold at FF and +226 ps of setup at SS on the rewired path (design review).
+- The routability mode: without it the tree on the spare-cell placement reads `clk` at SS 368.0 to 441.9 ps with 73.9 ps of skew on the global routes (run 30), against release 1.2's 428.3 ps and 69.8 ps at the same stage; whether it meets the 400 ps and 70 ps at sign-off is run 31's to show. One tree change tried for it did not help, and the cause found (SRAM branches on the free trunk's delay chain, balancing on placement estimates) is not yet acted on (runs/30-spare-cells.rst).
+- The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
 - The netlist four-state simulation does not judge `scan_out`: some time-base position flops stay unknown there after reset, since their next state is computed as q & ~q, which is 0 in silicon.
@@ -51,7 +63,6 @@ Open:
 - Of release 1.1's registers, 3,246 hang on no clock gate and change in fewer than 5% of the workload's cycles, 1,024 of them the window SRAMs' read data registers (about 1.2 mW at their clock pins in all, runs/24-power-groups.rst). They were not gated in this round: an RTL change would need the locked testbench, coverage, mutation and formal runs and a new record, and the power goal is met with 14 mW to spare without it.
 - Between global route and sign-off an SRAM input's hold slack fell by up to 40.8 ps at FF in run 23, more than the 15 ps functional margin; sign-off found no hold miss there, and the margin was not changed.
 - The closure ECO on the signed-off first closure put 219 hold buffers and 6 slew buffers where sign-off finds no miss, since it repairs to the flow's margins (run 22); it runs only when the closure check finds a miss. Of sign-off, only its routing and closure checks were run on the final database, and both passed.
-- The kit-update ECO's clock slew at TT is 59.8 ps on `u_time_base/g_stream[0].stamp[17]`, 0.2 ps inside sign-off's 60 ps (runs 27 and 28); the first closure has 53.7 ps there. Not looked into.
 - The kit-update ECO's detailed routing took 65 minutes in run 23 against 51 minutes in run 20, on the same passes and with nothing else running; the cause was not looked into.
 
 ## Tools
@@ -62,13 +73,13 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
     make ci
 
-It regenerates the tables and compares them, runs the four-state simulation, runs `signoff run signoff/dsd2pcm.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement with the flow check, and runs `signoff run --early` on the placed database.
+It regenerates the tables and compares them, runs the four-state simulation, runs `signoff run signoff/dsd2pcm.toml --only lock,design,bench,coverage,mutants`, runs the patched testbench on the patched RTL of revision 1 (`make metal-bench`), takes the flow through placement with the flow check, and runs `signoff run --early` on the placed database.
 
 ## Whole sign-off
 
     make signoff
 
-It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow); the final step of each configuration first puts the combinational cells of paths under the setup target on their SLVT twins of the same footprint, chosen on an extraction of a copy of the routed database in a session of its own (`flow/setup_margin.tcl`, 53 ps in the first closure and 26 ps in the kit-update ECO, release 1.1's figures). Then it runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23) and 3 h 58 min (run 28, detailed routing 62 minutes at 41.5 GB in the first closure and 60 minutes at 44.1 GB in the kit-update ECO, the two configurations' checks and sign-off side by side 36 minutes); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
+It builds dsd2pcm from synthesis to GDS (variant `base` under build/flow); the final step of each configuration first puts the combinational cells of paths under the setup target on their SLVT twins of the same footprint, chosen on an extraction of a copy of the routed database in a session of its own (`flow/setup_margin.tcl`, 53 ps in the first closure and 26 ps in the kit-update ECO, release 1.1's figures). Then it runs `signoff run --only slack,electrical` on it (the closure check). Where that finds a miss, the closure ECO stage (`make eco`, `flow/eco_repair.tcl`) buffers unbuffered ports and repairs slew and hold on the routed database, routes it again and finishes it as the variant `eco`, which is then the signed-off database. The kit-update ECO (`make kit-eco`, `eco/kit_eco.tcl`) starts from the signed-off database and writes the variant `kit_eco`. Each ECO stage ends with sign-off's routing check of its final database (`signoff run --only routing`); where it finds a rule violation, `flow/routing_nets.py` takes the violating nets from its report, `flow/route_repair.tcl` routes them again with every other wire held, and the stage is finished and checked again, at most twice. Then both configurations get, side by side, the project's own layout checks (core utilization, SLVT share, the stream port registers' distance from their pins with the `m_axis_tready` path, clock insertion delay and skew at the registers and SRAM clock pins at SS, TT and FF), the scan shift simulation of the final netlist, the four-state simulation of the RTL and of the final netlist, the kit-update census and their sign-off, `signoff run signoff/dsd2pcm.toml` and `signoff run signoff/dsd2pcm_eco.toml`. The metal-only ECO of revision 1 (`make metal-eco`, `eco/metal_eco.tcl`) then starts from the kit-update ECO's final database, after `make metal-synth` has synthesized the patched RTL for its equivalence check, and gets the same routing check and repair; its checks run beside the other two, with the four-state simulation on the patched RTL and its own sign-off, `signoff run signoff/dsd2pcm_metal.toml`, and `make metal-eco-changes` lists the connections that it changed. The ECO also gets the list of changed instances (`make kit-eco-changes`), which fails above 10% of the signed-off database's standard cells or when a macro moved, and its census fails on any banned cell. Every part runs, and the target fails if any does. `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs. The thread counts default to `FLOW_CORES=12` and `KIT_ECO_CORES=12`. The first closure took 1 h 38 min to GDS at 12 threads (run 10), 2 h 57 min at 8 threads with the port placement (run 16, detailed routing 114 minutes at 38 GB) and 1 h 33 min at 12 threads in the release run (run 23, detailed routing 53 minutes at 40.4 GB); the databases do not depend on the thread count. The kit-update ECO took 64 minutes to its routed database at 12 threads (run 20, detailed routing 51 minutes at 44.4 GB), 7 minutes to finish, and the route repair of run 21 under a minute of routing and a second finish; in the release run the whole stage, with its two routing checks, the repair and two finishes, took 1 h 57 min (run 23, detailed routing 65 minutes at 43.5 GB); the closure ECO took 53 minutes to GDS (run 22). One configuration's own checks and sign-off take about 45 minutes on 8 cores (runs 18 and 21), and both side by side on 7 cores each took 47 minutes (run 23); the whole `make signoff` from a fresh clone took 4 h 21 min (run 23) and 3 h 58 min (run 28, detailed routing 62 minutes at 41.5 GB in the first closure and 60 minutes at 44.1 GB in the kit-update ECO, the two configurations' checks and sign-off side by side 36 minutes); sign-off's routing check alone takes 8 minutes on 4 cores (run 22).
 
 Beside it:
 - `make kit-forecast` times the routed database with the kit's extraction rules and with M2 to M7 capacitance raised by 10%, derived from the kit by `scripts/kit_capacitance.py`.
@@ -81,11 +92,11 @@ Beside it:
 
     make handoff
 
-It builds, for `base` and `kit_eco` under build/handoff/VARIANT: the GDS, a LEF abstract, Liberty timing models at SS, TT and FF (one corner per session, functional mode), the Verilog netlist, SPEF for each corner, the SDC of the modes `func` and `shift`, and for the ECO the list of changed instances. It checks every view against its database and fails if one is missing. The integration notes (doc/integration.rst) say how the views were made and what the chip needs.
+It builds, for `base`, `kit_eco` and `metal_eco` under build/handoff/VARIANT: the GDS, a LEF abstract, Liberty timing models at SS, TT and FF (one corner per session, functional mode), the Verilog netlist, SPEF for each corner, the SDC of the modes `func` and `shift`, and for the ECOs the list of changed instances or connections. It checks every view against its database and fails if one is missing. The integration notes (doc/integration.rst) say how the views were made and what the chip needs.
 
 ## Releases
 
-Release 1.2 of dsd2pcm is commit 68ff2bb, both configurations. In run 28, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 19:36 to 23:35 on 2026-12-28 at the default thread counts (runs/28-release.rst). `make handoff` then built the views of both configurations from that run's databases at commit 052d86b, which changes only the hand-off views script: it sets the resistance of M8 and M9 itself instead of sourcing the final step's hook, which since the setup step also extracted the database again and rewrote that step's files beside it. Later commits change only documents and run records.
+Release 1.2 of dsd2pcm is commit 68ff2bb, both configurations, and stays buildable from that commit (`git checkout 68ff2bb && make signoff`). In run 28, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an empty build folder built the first closure from synthesis to GDS, ran the kit-update ECO on it and gave SIGNOFF PASS with the release bars for the first closure (29 passed) and for the kit-update ECO (30 passed), with every own check passing, from 19:36 to 23:35 on 2026-12-28 at the default thread counts (runs/28-release.rst). `make handoff` then built the views of both configurations from that run's databases at commit 052d86b, which changes only the hand-off views script: it sets the resistance of M8 and M9 itself instead of sourcing the final step's hook, which since the setup step also extracted the database again and rewrote that step's files beside it. Later commits change only documents and run records.
 
 Changes since 1.1, the block's power and area recovery: each SRAM is clocked through a clock gate of its own (RTL, commit afad256), from the power by group of release 1.1 (`make power-groups`), where the SRAM clock pins drew 23.7 of 80.5 mW; the clock tree has the SRAM gates sized to ICGx4 and hung where the macro pins hung, the register clock gates at their registers' centroids, no dummy loads and the tree builder's late delay buffers bypassed, with the recovery's limits of 400 and 70 ps at SS in the clock report; the scan chains take whole groups of clock leaves below one parent buffer, whose hops get a hold margin of 10 ps sized from release 1.1's change of hold slack between global route and sign-off; SLVT cells go to their LVT twins and cells one size down on the global routes wherever setup keeps the flow's 45 ps margin; a setup step on the routed layout puts the cells of paths under release 1.1's setup figure on their SLVT twins of the same footprint; the kit-update ECO keeps every cell of the first closure in place; `make formal` proves that `instant_done` comes once an instant, after the update. Against release 1.1 (runs 23 and 28): power 80.54 to 62.29 mW and 81.03 to 62.80 mW, clock network power at TT 35.5 to 18.3 mW, cell area 12,715.4 to 12,393.0 um2 and 12,812.5 to 12,506.5 um2, SLVT share 17.9% to 2.0%, `clk` at SS up to 433.9 to 386.1 ps with 91.8 to 63.4 ps of skew (ECO 439.7 to 395.0 ps, 88.2 to 65.4 ps), scan-hop hold buffers 4,017 to 248 and 4,140 to 257, setup at SS +52.8 to +53.2 ps and +25.7 to +30.8 ps, hold at FF +4.7 to +4.6 ps and +10.5 to +8.9 ps. Worse than 1.1: routed wire (+15%), `clk_media` insertion (78.9 to 116.7 ps) and worst slew (286.8 to 304.5 ps, limit 320), whose cause in the global placement is given under Open.
 
@@ -105,7 +116,7 @@ Release 1.0 of dsd2pcm is commit e8f1bdc, both configurations, and stays buildab
 | formal/ | equivalence proofs of the mutation survivors |
 | flow/ | flow settings, constraints, hook scripts, the closure ECO stage and the hand-off targets |
 | scripts/ | table generator, flow check, layout checks, hand-off views and pictures |
-| eco/ | kit-update ECO: banned cells, census, the ECO stage and the list of changed instances |
+| eco/ | kit-update ECO (banned cells, census, the ECO stage, the list of changed instances) and revision 1 (the RTL and testbench patches, the metal-only ECO and its lists) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table and records |
