@@ -60,14 +60,16 @@ metal-eco: kit-files metal-synth
 	mkdir -p build/signoff
 	$(call route_fix,$(METAL_ECO_MAKE),$(METAL_ECO_DIR),$(METAL_ECO_CHECK),build/signoff/routing_$(METAL_ECO_VARIANT))
 
-# Instances and nets whose connections changed, and the spares used
+# Connections that changed, with the spares used, and the nets whose wires
+# changed. No instance may change.
 metal-eco-changes:
 	DB=$(METAL_ECO_FROM_DIR)/6_final.odb OUT=$(METAL_DIR)/instances_before.tsv NETS=$(METAL_DIR)/nets_before.tsv \
 		openroad -no_splash -exit eco/instances.tcl
 	DB=$(METAL_ECO_DIR)/6_final.odb OUT=$(METAL_DIR)/instances_after.tsv NETS=$(METAL_DIR)/nets_after.tsv \
 		openroad -no_splash -exit eco/instances.tcl
 	$(PYTHON) eco/changes.py $(METAL_DIR)/instances_before.tsv $(METAL_DIR)/instances_after.tsv \
-		--nets $(METAL_DIR)/nets_before.tsv $(METAL_DIR)/nets_after.tsv --out $(METAL_DIR)/changed_instances.tsv
+		--nets $(METAL_DIR)/nets_before.tsv $(METAL_DIR)/nets_after.tsv --out $(METAL_DIR)/changed_instances.tsv \
+		--limit-pct 0
 	cp $(METAL_ECO_DIR)/metal_eco_changes.tsv $(METAL_DIR)/changed_connections.tsv
 
 # Slack and slew at the reconnected pins, before and after the ECO
