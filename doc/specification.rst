@@ -442,6 +442,8 @@ The change falls on the egress formatter's FIFO write word. Each of the 16 FIFO 
 
 Synthesis shares one gate among the nine slot bits that carry sample bit 23 in revision 0, an OR2 for the even slot and a NAND2 for the odd one, in the synthesized netlist as in release 1.2's layout. Revision 1 therefore needs 16 copies, eight of each, which is why a group holds two NAND2 and two OR2 cells. A copy may be of any flavour, since only the function must match. A gate that serves one bit alone, with no load outside that bit's logic, is rewired in place.
 
-The nets whose pins changed, and only those, lose their wires, get new global routes, and are routed in detail while every other net keeps its wires as fixed wiring, as the route repair stage does. Release 1.2's kit-update ECO shows at least +39.9 ps of hold at FF and +226 ps of setup at SS on the sample side of the FIFO write path, so the longer wires to spares a few tens of microns away leave room. Hold and slew misses that the change causes are repaired with spare BUFx2 and BUFx4f cells alone, wired in front of the failing pin. The final database is timed at the raised capacitance, with the banned cells banned.
+A copy takes the same nets as its original on its other inputs, and those nets (the inverted ``header_push`` on an INVx1 with 18 loads, among them) already drive their own loads. Where a net gains several copies, the copies hang on the nearest spare BUFx4f to their centroid instead, so the net gains one load.
+
+The nets whose pins changed, and only those, lose their wires and get new global routes. On these routes, at the raised capacitance and at both corners, the script times every load of a changed net. A load whose hold slack is under the flow's hold margin gets the nearest spare BUFx2 in front of it, and a load that a spare drives with a slew over the flow's slew target gets a spare BUFx4f halfway from its driver, for up to two rounds. A net with its own driver gains one load at most, and its slew is left to sign-off. Release 1.2's kit-update ECO shows at least +39.9 ps of hold at FF and +226 ps of setup at SS on the sample side of the FIFO write path, so the longer wires to spares leave room. The changed nets are then routed in detail while every other net keeps its wires as fixed wiring, as the route repair stage does, and the final database is timed at the raised capacitance, with the banned cells banned.
 
 Revision 1 has its own sign-off configuration with the locked limits. Its frozen table is taken against the kit-update ECO's final database and keeps the cells and fill in their places, the ports, pins, pin order, outline and clock tree, and every wire and via on M8, M9 and the vias from M7 up. Equivalence is proved against the patched RTL as synthesized again, and the patched testbench runs on the patched RTL and on the final netlist. The scan shift simulation of all 16 chains and the four-state simulations run on the final netlist, and ``make metal-eco-changes`` lists the spares used, the instances and nets whose connections changed and the nets routed again.

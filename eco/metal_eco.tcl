@@ -153,12 +153,13 @@ proc spare_is_free {inst} {
 }
 
 # The nearest free spare of a function to a point
-proc take_spare {function x y} {
+proc take_spare {function x y {cell *}} {
   set best ""
   set best_distance 0
   dict for {name entry} $::spares {
     lassign $entry inst group
     if {[cell_function [$inst getMaster]] ne $function || [dict exists $::used $name]} continue
+    if {![string match $cell [[$inst getMaster] getName]]} continue
     if {![spare_is_free $inst]} continue
     lassign [location $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -244,13 +245,17 @@ proc copy_gate {gate} {
   set spare [take_spare [cell_function [$gate getMaster]] $x $y]
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal]} {
-      metal_connect [$spare findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+      set input [$spare findITerm [[$iterm getMTerm] getName]]
+      metal_connect $input [$iterm getNet]
+      dict lappend ::copy_inputs [[$iterm getNet] getName] $input
     }
   }
   set output [odb::dbNet_create [ord::get_db_block] "metal_[$spare getName]"]
   metal_connect [output_iterm $spare] $output
   return $spare
 }
+
+set copy_inputs {}
 
 # The global router follows every connection made from here on, and routes
 # the nets that change when the edits end.
@@ -415,6 +420,33 @@ for {set bit 0} {$bit < 64} {incr bit} {
   metal_connect $pin $net
 }
 
+# The copies' other inputs join nets that already drive their own loads,
+# such as the inverted header_push on an INVx1 with 18 loads. Where a net
+# gains several copies, they hang on a spare BUFx4f by their centroid
+# instead, to keep the net's slew: with the eight NAND2 copies on that
+# INVx1 directly, 65 um away at worst, the global routes gave 723 ps of
+# slew (run 30's development copy).
+dict for {name pins} $copy_inputs {
+  set net [$block findNet $name]
+  set pins [lmap pin $pins {expr {[$pin getNet] eq $net ? $pin : [continue]}}]
+  if {[llength $pins] < 2} continue
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [location [$pin getInst]] px py
+    set x [expr {$x + $px / [llength $pins]}]
+    set y [expr {$y + $py / [llength $pins]}]
+  }
+  set buffer [take_spare BUF $x $y BUFx4f*]
+  metal_connect [$buffer findITerm A] $net
+  set output [odb::dbNet_create $block "metal_[$buffer getName]"]
+  metal_connect [$buffer findITerm Y] $output
+  foreach pin $pins {
+    metal_connect $pin $output
+  }
+  puts "metal_eco: [$buffer getName] drives the [llength $pins] copies' pins from $name"
+}
+
 # 2. The revision field
 #
 # Header bits 51:48 are constant 0 in revision 0, and a tie cell feeds the
@@ -450,7 +482,7 @@ close $file
 puts "metal_eco: [llength $changes] pins reconnected, [dict size $used] spares used,\
   [dict size $changed_nets] nets to route"
 
-# 3. Routing of the changed nets alone
+# 3. Global routes of the changed nets
 #
 # The changed nets lose their wires and get new global routes. Every other
 # net keeps its wires, held as fixed wiring while the router works.
@@ -460,11 +492,101 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal_eco.rpt
+
+# 4. Hold and slew of the changed nets on their global routes
+#
+# A load of a changed net whose hold slack falls under HOLD_SLACK_MARGIN
+# gets the nearest free spare buffer in front of it, and one that a spare
+# drives with a slew over the Liberty limit less SLEW_MARGIN gets a spare
+# buffer halfway from its driver. The new nets get their global routes, up
+# to three rounds. A net with its own driver gains one load at most, and
+# its slew is left to sign-off, since the global routes read such nets far
+# slower than sign-off's extraction (the inverted header_push, 308 ps on the
+# global routes, with one load more than in release 1.2's signed-off ECO).
+set_propagated_clock [all_clocks]
+proc changed_loads {} {
+  set loads {}
+  dict for {name net} $::changed_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN)}]
+set slew_target [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set short {}
+  set slow {}
+  set worst_hold 1e30
+  set worst_setup 1e30
+  set worst_slew 0.0
+  set rows {}
+  foreach iterm [changed_loads] {
+    set driver [output_iterm [$iterm getNet]]
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [sta_pin $iterm]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $hold]} {
+      set worst_hold [expr {min($worst_hold, $hold)}]
+      if {$hold < $hold_margin} {
+        lappend short $iterm
+      }
+    }
+    if {[string is double -strict $setup]} {
+      set worst_setup [expr {min($worst_setup, $setup)}]
+    }
+    if {[string is double -strict $slew]} {
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew > $slew_target && $driver ne "" && [string match spare_* [[$driver getInst] getName]]} {
+        lappend slow $iterm
+      }
+    }
+    lappend rows [list $setup $hold $slew [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+  }
+  foreach row [lrange [lsort -real -index 0 [lmap row $rows {expr {[string is double -strict [lindex $row 0]] ? $row : [continue]}}]] 0 4] {
+    puts [format "metal_eco:   setup %.1f hold %s slew %s at %s on %s" {*}$row]
+  }
+  puts [format "metal_eco: changed loads on the global routes, worst setup %.1f ps, hold %.1f ps, slew %.1f ps,\
+    %d under the hold margin, %d over the slew target" $worst_setup $worst_hold $worst_slew [llength $short] [llength $slow]]
+  if {![llength $short] && ![llength $slow]} break
+  if {$round == 3} {
+    error "metal_eco: hold or slew missed after two rounds of spare buffers"
+  }
+  global_route -start_incremental
+  foreach iterm [concat $short $slow] reason [concat [lrepeat [llength $short] hold] [lrepeat [llength $slow] slew]] {
+    lassign [location [$iterm getInst]] x y
+    set net [$iterm getNet]
+    if {$reason eq "slew"} {
+      lassign [location [[output_iterm $net] getInst]] driver_x driver_y
+      set buffer [take_spare BUF [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] BUFx4f*]
+    } else {
+      set buffer [take_spare BUF $x $y BUFx2*]
+    }
+    metal_connect [$buffer findITerm A] $net
+    set output [odb::dbNet_create $block "metal_[$buffer getName]"]
+    metal_connect [$buffer findITerm Y] $output
+    metal_connect $iterm $output
+    puts "metal_eco: [$buffer getName] ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for $reason"
+  }
+  global_route -end_incremental
+}
+
 dict for {name net} $changed_nets {
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1} {
     error "metal_eco: $name has no global route"
   }
 }
+
+# 5. Detailed routing of the changed nets alone
 
 route_held_nets $changed_nets metal_eco $::env(REPORTS_DIR)/5_route_drc.rpt
 eco_restore_guides $guides $changed_nets

@@ -39,7 +39,7 @@ foreach line $lines {
   if {[$block findInst $instance] eq "NULL"} {
     error "metal_timing: no instance $instance"
   }
-  set pin [get_pins -quiet "[string map {\\ \\\\} $instance]/$pin_name"]
+  set pin [get_pins -quiet "$instance/$pin_name"]
   if {$pin eq ""} {
     error "metal_timing: no pin $instance/$pin_name"
   }

@@ -44,14 +44,14 @@ Power and area recovery after release 1.1, in release 1.2: sign-off's power figu
 Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
 - Spare cells: `flow/spare_cells.tcl` places 48 groups of 19 cells (40 on a grid over the logic band, two in each macro channel) after the taps, tied to their group's TIELO, FIRM and dont-touch; the mix, with its reasons, is in the specification. The flow check holds their count, mix, ties, the kit update's bans, their share (912 spares, 1.07% of the standard cells other than taps) and their reach (every standard cell within 22.8 um of a group on run 30's placement, limit 25 um), and was seen failing on a copy with a group removed and an input untied (runs/30-spare-cells.rst).
 - Revision 1: `eco/revision1_rtl.patch` and `eco/revision1_bench.patch` (reference model and testbench, written from the interface by a different author), applied by `make metal-sources` to a copy under build/metal; `make metal-bench` runs the patched testbench on the patched RTL in CI beside the frozen one (all twelve runs pass; each bench fails all twelve runs on the other revision's RTL). `signoff/dsd2pcm_metal.toml` is its sign-off configuration, frozen against the kit-update ECO's final database on `base_layers`, ports, pins, pin order, outline, clock tree and the layers V7 to M9.
-- The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). It has not yet run on a flow database.
+- The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). With the step that hangs the copies' shared inputs on a spare BUFx4f and the repair of hold and slew with spare buffers on the global routes (worst changed load there: setup +181.0 ps, hold +17.5 ps, slew 308.2 ps on a net with its own driver), the copy took 21 spares and 150 connections, and equivalence passed again. It has not yet run on a flow database.
 - The design review of both plans (doc/design_review.rst, section Spare cells and revision 1) found five faults, each fixed as listed there.
 - Placement without the placer's routability mode (flow/config.mk, with the reason), and a tree step that delays the early leaves of an SRAM pair's capturing registers when no net brings the pair in time (run 30 and run 31).
 - `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
 
 Open:
 - Release 1.3 is not declared. Run 31, the record run of the whole flow with the spare cells in (a fresh clone of commit 4996546, resumed at the tree step with commit 1143598 after the tree step stopped on the table SRAMs), had not finished at this commit; its first closure, kit-update ECO and revision 1 are unmeasured, and so are the spare cells' cost in area, leakage, utilization and setup against run 28.
-- Hold and slew repair with spare buffers after the metal-only change is described in the specification but not written: the mapping script has no such step yet. Release 1.2's kit-update ECO shows +39.9 ps of hold at FF and +226 ps of setup at SS on the rewired path (design review).
+- Hold and slew of the metal-only change are repaired with spare buffers on the global routes only; after detailed routing the change is judged by sign-off alone, with no second round of spare buffers.
 - The routability mode: without it the tree on the spare-cell placement reads `clk` at SS 368.0 to 441.9 ps with 73.9 ps of skew on the global routes (run 30), against release 1.2's 428.3 ps and 69.8 ps at the same stage; whether it meets the 400 ps and 70 ps at sign-off is run 31's to show. One tree change tried for it did not help, and the cause found (SRAM branches on the free trunk's delay chain, balancing on placement estimates) is not yet acted on (runs/30-spare-cells.rst).
 - The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
