@@ -497,6 +497,17 @@ foreach net [concat [list [[$block findBTerm clk] getNet]] [lmap gate $gates {[[
 set mean [mean_arrival $all]
 set port_target [expr {$mean - 25.0}]
 
+# The clock report counts the port registers in the skew at the registers,
+# so they come in no earlier than the latest register less that limit, with
+# 10 ps kept for routing.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
+set latest [tcl::mathfunc::max {*}[lmap iterm $all {arrival $iterm max}]]
+if {$port_target < $latest - $skew_limit + 10.0} {
+  puts [format "clock tree: ingress port registers aimed at %.1f ps instead of %.1f ps, the latest register is at %.1f ps" \
+    [expr {$latest - $skew_limit + 10.0}] $port_target $latest]
+  set port_target [expr {$latest - $skew_limit + 10.0}]
+}
+
 set port_groups {}
 set count [expr {int(ceil([llength $port_clocks] / 24.0))}]
 set size [expr {int(ceil([llength $port_clocks] / double($count)))}]
@@ -551,11 +562,10 @@ foreach group $port_groups {
 # two clock pins. They hang on the free-running register tree by a branch
 # that brings the pair in just ahead of the earliest register that takes its read
 # data: a late SRAM clock eats into stage R, an early one only into the
-# address paths. The candidates are ranked at the slow corner, and a pair
-# is in time when it is ahead there and no more than 10 ps behind at the
-# fast corner: the branch is mostly wire, which speeds up less at the fast
-# corner than the tree does, and stage R has over 150 ps of setup slack
-# there, while a later SRAM clock only adds to its hold slack.
+# address paths. A pair is in time when its later clock pin comes in by the
+# due time at both corners, the rule that the clock report holds on the
+# routed database with no margin. The candidates are ranked at the slow
+# corner.
 proc read_captures {sram} {
   set nets {}
   foreach iterm [$sram getITerms] {
@@ -688,7 +698,7 @@ proc in_time {channel} {
   set target [dict get $channel target]
   set slow [arrival $pin max]
   set fast [arrival $pin min]
-  set ok [expr {$slow <= [lindex $target 0] && $fast <= [lindex $target 1] + 10.0}]
+  set ok [expr {$slow <= [lindex $target 0] && $fast <= [lindex $target 1]}]
   puts [format "clock tree: %s from %s with %d buffers, %.1f ps (slow) %.1f ps (fast), %s" \
     [dict get $channel name] [[lindex [dict get $channel source] 0] getName] \
     [llength [dict get $channel branch]] $slow $fast [expr {$ok ? "in time" : "late"}]]
@@ -738,9 +748,10 @@ foreach channel $sram_channels {
   set ranked [lsort -real -decreasing -index 0 $ranked]
 
   # The list starts at the latest candidate predicted in time with 20 ps
-  # to spare, or at the earliest of all when none is.
+  # to spare at SS and 10 ps at FF, or at the earliest of all when none is.
   set first 0
-  while {$first < [llength $ranked] - 1 && [lindex $ranked $first 0] > $due_slow - 20.0} {
+  while {$first < [llength $ranked] - 1 && ([lindex $ranked $first 0] > $due_slow - 20.0 ||
+      [lindex $ranked $first 1] > $due_fast - 10.0)} {
     incr first
   }
   lappend rankings [lrange $ranked $first end]
@@ -776,17 +787,40 @@ proc delay_early_leaves {index ranked} {
       }
     }
   }
+  set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1]
+  set latest_slow [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
+  set latest_fast [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm min}]]
+  set chains {}
   foreach {name net} $leaves {
     set output [$net getFirstOutput]
     if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
       dict unset leaves $name
       continue
     }
-    set driver [$output getInst]
-    delay_chain clkleaf_delay_[llength [dict keys $::leaf_delays]] [$driver findITerm A] 1
-    dict set ::leaf_delays $name 1
+    set pin [[$output getInst] findITerm A]
+    dict set chains $name [list $pin [delay_chain clkleaf_delay_$::leaf_delays $pin 1]]
+    incr ::leaf_delays
   }
   estimate_parasitics -placement
+
+  # A delayed leaf must not become the clock's latest, which the clock
+  # report's insertion and skew limits would take.
+  set undone 0
+  dict for {name chain} $chains {
+    set net [dict get $leaves $name]
+    foreach iterm [registers_below $net] {
+      if {[arrival $iterm max] > $latest_slow || [arrival $iterm min] > $latest_fast} {
+        undo_chain {*}$chain
+        dict unset leaves $name
+        incr undone
+        break
+      }
+    }
+  }
+  if {$undone} {
+    puts "clock tree: $undone delayed leaves undone, they came in after the latest register"
+    estimate_parasitics -placement
+  }
   set channels {}
   foreach other $sram_channels {
     lassign [pair_target [dict get $other srams]] due_slow due_fast
@@ -797,12 +831,13 @@ proc delay_early_leaves {index ranked} {
   puts [format "clock tree: %d leaves a stage later for %s, now due by %.1f ps (slow) and %.1f ps (fast)" \
     [dict size $leaves] [dict get $channel name] $due_slow $due_fast]
   set position 0
-  while {$position < [llength $ranked] - 1 && [lindex $ranked $position 0] > $due_slow - 20.0} {
+  while {$position < [llength $ranked] - 1 && ([lindex $ranked $position 0] > $due_slow - 20.0 ||
+      [lindex $ranked $position 1] > $due_fast - 10.0)} {
     incr position
   }
   return $position
 }
-set ::leaf_delays {}
+set ::leaf_delays 0
 
 # A pair that comes in late skips to the first candidate predicted earlier
 # by what it missed.
@@ -823,8 +858,10 @@ while {1} {
       lassign [dict get $channel target] due_slow due_fast
       lassign [lindex $ranked $position] predicted_slow predicted_fast
       set bound_slow [expr {$predicted_slow - max([arrival $pin max] - $due_slow, 0.0) - 2.0}]
+      set bound_fast [expr {$predicted_fast - max([arrival $pin min] - $due_fast, 0.0) - 1.0}]
       incr position
-      while {$position < [llength $ranked] && [lindex $ranked $position 0] > $bound_slow} {
+      while {$position < [llength $ranked] && ([lindex $ranked $position 0] > $bound_slow ||
+          [lindex $ranked $position 1] > $bound_fast)} {
         incr position
       }
       if {$position >= [llength $ranked]} {

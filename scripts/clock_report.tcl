@@ -12,7 +12,10 @@ if {[catch load_layout message]} {
 # Limits in ps at this corner
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 450]
 set skew_limit [setting CLOCK_SKEW_LIMIT 100]
-set sram_late_limit [setting SRAM_LATE_LIMIT 0]
+
+# The tree step holds the same SRAM rule with 5 ps to spare, so this limit
+# takes no setting.
+set sram_late_limit 0.0
 
 set block [ord::get_db_block]
 
