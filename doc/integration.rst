@@ -194,7 +194,7 @@ The project's clock report measures the arrival at every register from the clock
      - 215.2 ps
      - 57.9 ps
 
-The limits of the clock report are the specification's 450 ps of insertion and 100 ps of skew, and at SS the power and area recovery's 400 ps and 70 ps. ``clk_media`` has 116.7 ps of insertion and 15.8 ps of skew at SS (run 28). The ECO configuration's figures are given in the section Kit-update ECO.
+The clock report's own limits of 450 ps of insertion and 100 ps of skew apply at TT and FF. At SS it holds the power and area recovery's 400 ps and 70 ps instead. ``clk_media`` has 116.7 ps of insertion and 15.8 ps of skew at SS (run 28). The ECO configuration's figures are given in the section Kit-update ECO.
 
 Resets
 ------
@@ -208,7 +208,7 @@ Both resets are active low. They may be asserted asynchronously, and each passes
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles, and when ``rst_media_n`` is low too (always at power-up), until ``rst_media_n`` has been low for 4 rising edges of ``clk_media``
      - clears all core state except the partial-sum tables and the DSD bit history
    * - ``rst_media_n``
      - 4 ``clk_media`` cycles
@@ -218,7 +218,7 @@ A core reset closes both stream ports before the logic behind them is cleared. `
 
 After a core reset the parser drops every ingress beat up to and including the first one with ``s_axis_tlast``. The network engine must therefore finish any packet that the reset cut and then send one flush packet (a single header beat of type 0x0 with ``s_axis_tlast`` set) before any other packet. Without it the first whole packet after the reset is lost.
 
-A media reset alone leaves the core running. The instant in progress finishes, and instants are reported again from the second instant after ``rst_media_n`` rises. A core reset alone ignores an instant whose flag change has passed the core's synchronizer before the core leaves reset, and reports from the next one on. When both resets are released together from an unknown state, the core can report one instant with no stream anchored, so ``rst_n`` should be held until the media reset has acted. These rules are given in the dsd2pcm interface, section Resets, and the dsd2pcm specification, section Clocks, resets and modes.
+A media reset alone leaves the core running. The instant in progress finishes, and instants are reported again from the second instant after ``rst_media_n`` rises. A second instant raised on the ``clk_media`` cycle right after the first may be lost as well, and instants are then reported from the third. A core reset alone ignores any instant raised before the fourth rising edge of ``clk`` at which ``rst_n`` is sampled high, and reports instants raised after it. These rules are given in the dsd2pcm interface, section Resets, and the dsd2pcm specification, section Clocks, resets and modes.
 
 Supply and IR drop
 ------------------

@@ -158,7 +158,7 @@ Flush. A flush packet does nothing. It exists for the rule after a core reset be
 Malformed and unknown packets
 -----------------------------
 
-A packet that ends early (``s_axis_tlast`` before its last beat), a packet that runs long (no ``s_axis_tlast`` on its last beat) and a packet of unknown type are rejected. Beats are accepted and dropped up to and including the next beat with ``s_axis_tlast``, and the rejected-packet count goes up by one.
+A packet that ends early (``s_axis_tlast`` before its last beat), a packet that runs long (no ``s_axis_tlast`` on its last beat) and a packet of unknown type are rejected. Beats are accepted and dropped up to and including the next beat with ``s_axis_tlast``, and the rejected-packet count goes up by one when the beat that shows the fault is taken (the header of an unknown type, an early ``s_axis_tlast``, or a last beat without it).
 
 What a rejected packet leaves behind depends on its type. A payload block, a time stamp, a rate word and a channel mask take effect only when their packet is well formed. A table load writes a word when its second beat is taken, also when that beat ends the packet early. A short table load therefore leaves its first words written, and a long one writes all its words.
 
@@ -219,11 +219,11 @@ Counts wrap at 256. Rate words, enable masks and time stamps are taken by the ti
 Output instants
 ---------------
 
-The media domain compares bits 31 to 6 of ``media_time`` with those of the last instant. An instant is raised when they differ, and its time ``T`` is the value of ``media_time`` in that cycle. A count that advances by one each media cycle gives an instant every 64 media cycles (352.8 kHz), on the cycle in which the count reaches a multiple of 64. A count that stalls gives no instant, and a count that steps across a 64 boundary gives one instant at the new value, forward or backward.
+The media domain registers ``media_time`` and compares bits 31 to 6 of the count with those of the last instant. When they differ, an instant is raised at the ``clk_media`` edge after the one that samples the new count, and its time ``T`` is that count. A count that advances by one each media cycle gives an instant every 64 media cycles (352.8 kHz), with ``T`` at each multiple of 64. A count that stalls gives no instant, and a count that steps across a 64 boundary gives one instant at the new value, forward or backward. ``clk_media`` may stop and start again once the media domain has been reset. While it is stopped no instant is raised.
 
-The count sampled at the first rising edge of ``clk_media`` after the media domain leaves reset only sets the reference. The first instant after that is not reported to the core. Instants are reported from the second one on.
+The count sampled at the first rising edge of ``clk_media`` after the media domain leaves reset only sets the reference. The first instant after that is not reported to the core. Instants are reported from the second one on. A second instant raised on the ``clk_media`` cycle right after the first may be lost as well, and instants are then reported from the third.
 
-An instant starts at most 24 ``clk`` cycles after its toggle reaches the last synchronizer stage, unless another instant or a table load is in progress. The core processes instants one at a time, in order. One more can wait while an instant is in progress. An instant that arrives while one is in progress and one is waiting is dropped, and the dropped-instant count goes up by one.
+An instant starts at most 24 ``clk`` cycles after its toggle reaches the last synchronizer stage, unless another instant or a table load is in progress. The core processes instants one at a time, in order. An instant is in progress from its start until the last beat of its packet enters the egress buffer, which holds up to 19 beats. One more can wait while an instant is in progress. An instant that arrives while one is in progress and one is waiting is dropped, and the dropped-instant count goes up by one.
 
 Time base
 ---------
@@ -324,8 +324,8 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n`` low
-     - 4 ``clk`` cycles
-     - Clears all core state except the tables and the bit history
+     - 4 ``clk`` cycles, and when ``rst_media_n`` is low too (always at power-up), until ``rst_media_n`` has been low for 4 rising edges of ``clk_media``
+     - Clears all core state except the tables and the bit history. A payload block or table word whose last beat is taken in the 8 ``clk`` cycles before the fourth rising edge at which ``rst_n`` is sampled low may be lost, whole. Earlier ones are kept.
    * - ``rst_media_n`` low
      - 4 ``clk_media`` cycles
      - Clears the media domain, so no instant reaches the core
@@ -334,7 +334,7 @@ Resets
 
 After a core reset the parser drops every beat up to and including the first one with ``s_axis_tlast``. These beats are not counted as a rejected packet. The network engine must therefore end any packet that the reset interrupted and then send one flush packet before any other packet. Without the flush packet the first whole packet after the reset would be lost.
 
-A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises. When both resets are released together from an unknown state, the core can leave reset before the media reset has acted and report one instant, with no stream anchored. ``rst_n`` should be held until the media reset has acted to avoid it. A core reset alone ignores any instant whose flag change has passed the core's synchronizer (three ``clk`` cycles after the instant is raised) before the core leaves reset. The core reports instants from the next one on.
+A media reset alone leaves the core running. An instant in progress is finished, and the core reports instants again from the second instant after ``rst_media_n`` rises, or from the third when the second follows the first on the next ``clk_media`` cycle and is lost (see Output instants). A core reset alone ignores any instant raised before the fourth rising edge of ``clk`` at which ``rst_n`` is sampled high, and reports instants raised after it.
 
 Collisions
 ----------
@@ -345,8 +345,8 @@ Collisions
    * - Case
      - Outcome
    * - Table load while an instant is in progress
-     - The table load packet is held (``s_axis_tready`` low on its first data beat) until the instant ends. While a table load packet is being written, no instant starts, so every instant uses one table content. An instant that arrives meanwhile waits, and may be dropped if two arrive.
-   * - Payload block for a slot that the running instant reads
+     - The table load packet is held (``s_axis_tready`` low on its first data beat) until the instant ends, and is written before a waiting instant starts. While a table load packet is being written, no instant starts, so every instant uses one table content. An instant that arrives meanwhile waits, and may be dropped if two arrive.
+   * - Payload block for a slot that an instant reads, taken after the instant arrives at the core
      - The order is free. Each 256-bit slot is read whole, so each channel's sample uses the old or the new block, never a mix of the two.
    * - Time stamp for an instant already past
      - Stale when more than 255 media cycles past: counted and ignored. Within 255 it anchors the stream at the next instant.
@@ -354,7 +354,7 @@ Collisions
      - The later one is used.
    * - Rate word changing during an instant
      - Used from the next instant on.
-   * - Configuration packet, table load header or rejected packet ending within 16 ``clk`` cycles before an instant starts
+   * - Configuration packet or table load header whose last beat, or rejected packet whose faulty beat, is taken at the port within 16 ``clk`` cycles before an instant starts
      - The order is free. It applies to, or is counted in the header of, that instant or the next.
    * - Egress back-pressure that outlasts an instant
      - The running instant waits at the egress, the next instant waits, and any further instant is dropped and counted.
@@ -370,4 +370,4 @@ Collisions
 Throughput
 ----------
 
-An instant takes at most 2,400 ``clk`` cycles from its arrival at the core to the last beat of its packet, with the egress always ready. This is below the 3,118 cycles between instants at 352.8 kHz, so no instant is dropped in steady operation.
+An instant that arrives while no other instant or table load is in progress takes at most 2,400 ``clk`` cycles from its arrival at the core (its toggle at the last synchronizer stage) to the last beat of its packet, with the egress always ready. This is below the 3,118 cycles between instants at 352.8 kHz, so no instant is dropped in steady operation.

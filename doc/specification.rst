@@ -199,7 +199,7 @@ Interpolator and output scaling
 
 The interpolator takes the two sums ``Sa`` and ``Sb`` of each lane, in lane order, over eight cycles after each pass. It forms ``blend = Sa * 2^16 + (Sb - Sa) * a``, a 25 x 16-bit signed-by-unsigned product added to ``Sa`` shifted. The product is a carry-save tree of 16 rows with a sign correction, registered as sum and carry, and the carry-propagate add follows in the next stage, because the whole multiply missed 909 ps by 16 ps at placement. The pipeline then adds ``2^(SHIFT - 1)``, shifts right by ``SHIFT`` and saturates to 24 bits. A disabled channel or an unanchored stream gives 0.
 
-The table scaling fixes ``SHIFT``. The generator normalises the prototype to a DC gain of 1 in each phase and scales it by the largest power of two, ``2^G``, for which the largest group sum fits a signed 16-bit entry. For the committed prototype ``G = 18`` (largest entry 25,651). Full-scale DSD (50% modulation) is a level of 0.5, which gives a phase sum of ``0.5 * 2^18`` and must come out as ``2^23``, so the sample is the phase sum times ``2^(24 - G)``. The blend carries 16 fraction bits, so ``SHIFT = 16 + G - 24 = 10``. An all-ones DSD input (a level of 1, 6 dB over full scale) saturates at ``2^23 - 1``.
+The table scaling fixes ``SHIFT``. The generator normalises the prototype to a DC gain of 1 in each phase and scales it by the largest power of two, ``2^G``, for which the largest group sum fits a signed 16-bit entry. For the committed prototype ``G = 18`` (largest entry 25,651). Full-scale DSD (50% modulation) is a level of 0.5, which gives a phase sum of ``0.5 * 2^18`` and is scaled to ``2^23``, so the sample is the phase sum times ``2^(24 - G)``. The blend carries 16 fraction bits, so ``SHIFT = 16 + G - 24 = 10``. Positive full scale therefore saturates at ``2^23 - 1``, and any level above 0.5 clips, up to an all-ones DSD input (a level of 1, 6 dB over full scale).
 
 The prototype is a Kaiser-windowed sinc of 8,192 taps with a cutoff of 138.6 kHz at the prototype rate of 90.3168 MHz and a beta of 9, symmetric about its centre. ``scripts/gen_tables.py`` writes the table contents (``tests/cases/partial_sums.hex``) and ``SHIFT`` (``rtl/d2p_filter_pkg.sv``).
 
@@ -237,7 +237,7 @@ Both clocks run at 10 ns in scan shift. The modes are ``func`` (``scan_en`` = 0)
 
 Media to core crossing. The media domain registers ``media_time`` and raises an instant whenever bits 31 to 6 differ from those of the last instant. In that cycle it stores the 32-bit time in the held-time register and toggles the flag. The flag goes through a three-stage synchronizer into ``clk``, and the held time is read as qualified data in the cycle after the synchronized flag is seen to change. The held time is stable by then, because it changes again only at the next instant, at least one media cycle (48 core cycles) later. The media-alive level crosses beside the flag through its own three-stage synchronizer. Alive falls one media cycle before a media reset clears the flag and rises one media cycle after the first instant that follows the reset. The core takes a toggle only while the synchronized alive is high. After its own reset, and whenever the synchronized alive rises, it loads the synchronized flag as its reference instead. Nothing crosses from core to media.
 
-Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. A reset does not clear the SRAMs.
+Resets. Every register has a synchronous reset, because the kit's scan flops have no other. ``rst_n`` and ``rst_media_n`` each pass through ``d2p_reset_sync`` in their own domain, three stages. The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the second stage and the rest of the domain from the third, so they are cleared one cycle before the logic behind them and released with it. In the media domain the alive register is cleared from the second stage, one cycle before the flag. The minimum reset length is four cycles of the domain's clock: two cover the synchronizer's first stage, which may go metastable, and one clears every register, because all of them reset synchronously in one cycle. When ``rst_media_n`` is low too (always at power-up), ``rst_n`` must stay low until ``rst_media_n`` has been low for four rising edges of ``clk_media``. Otherwise the core can take a flag change from the media domain's random start state and send a packet. A reset does not clear the SRAMs.
 
 Clock gating. Clock gates are ICG cells behind ``d2p_clock_gate``, with ``scan_en`` on the test enable. The wrapper opens the gate while its domain is in reset, so gated registers see the synchronous reset. Gated groups are each lane's pipeline, each of a lane's three window words, each stream's staged rate, mask and stamp, the write staging register and each entry of the egress FIFO, 75 gates in all. Each SRAM has a gate of its own in its wrapper, enabled by the macro's ``ce_in``, so that it sees a clock edge only in the cycles in which it is read or written. The kit's SRAM views charge the same energy on every clock edge whether the macro is enabled or not, and on the sustained workload the window SRAMs are enabled in 4.8% of cycles and the table SRAMs in 53%. These gates never open in reset, since the macros have no reset. A macro keeps its last read data while its clock is stopped, where the kit's model makes it unknown on an edge with ``ce_in`` low, and no reader uses the data outside the cycle after a read.
 

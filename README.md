@@ -25,7 +25,7 @@ The figures below are run 28's: the release run of release 1.2, `make signoff SI
 | SLVT share | at most 35% | 2.00% | 2.05% |
 | IR drop | at most 2.5% | VSS 1.16%, VDD 0.83% (estimates) | VSS 1.16%, VDD 0.85% (estimates) |
 | Slew | Liberty's 320 ps | no pin over, worst 304.5 ps at SS | no pin over, worst 301.0 ps at SS |
-| Clock `clk` at SS | insertion at most 450 ps, skew at most 100 ps; recovery limits 400 and 70 ps | registers 322.6 to 386.1 ps, skew 63.4 ps | registers 329.7 to 395.0 ps, skew 65.4 ps |
+| Clock `clk` at SS | insertion at most 400 ps, skew at most 70 ps, the recovery's limits in the clock report (its own 450 and 100 ps apply at TT and FF) | registers 322.6 to 386.1 ps, skew 63.4 ps | registers 329.7 to 395.0 ps, skew 65.4 ps |
 | SRAM clock pins | ahead of their first capturing register | at SS, TT and FF | at SS, TT and FF |
 | Hold buffers on scan hops | recovery goal: at most half of release 1.1's 4,017 and 4,140 | 248 | 257 |
 | Banned cells (kit update) | none after the ECO | 1,308 counted by the census (1.49%, at most 8%) | 0 |
