@@ -46,13 +46,14 @@ Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
 - Revision 1: `eco/revision1_rtl.patch` and `eco/revision1_bench.patch` (reference model and testbench, written from the interface by a different author), applied by `make metal-sources` to a copy under build/metal; `make metal-bench` runs the patched testbench on the patched RTL in CI beside the frozen one (all twelve runs pass; each bench fails all twelve runs on the other revision's RTL). `signoff/dsd2pcm_metal.toml` is its sign-off configuration, frozen against the kit-update ECO's final database on `base_layers`, ports, pins, pin order, outline, clock tree and the layers V7 to M9.
 - The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). With the step that hangs the copies' shared inputs on a spare BUFx4f and the repair of hold and slew with spare buffers on the global routes (worst changed load there: setup +181.0 ps, hold +17.5 ps, slew 308.2 ps on a net with its own driver), the copy took 21 spares and 150 connections, and equivalence passed again. It has not yet run on a flow database.
 - The design review of both plans (doc/design_review.rst, section Spare cells and revision 1) found five faults, each fixed as listed there.
-- Placement without the placer's routability mode (flow/config.mk, with the reason), and a tree step that delays the early leaves of an SRAM pair's capturing registers when no net brings the pair in time (run 30 and run 31).
+- Placement without the placer's routability mode (flow/config.mk, with the reason).
+- The tree step brings each SRAM pair in 5 ps ahead of its earliest capturing register at both SS and FF, the rule that the clock report holds on the routed database with no margin. When no net of the register tree does, it delays the early leaves of the pair's capturing registers, up to three rounds, and undoes a delayed leaf that would come in after the latest register. It aims the ingress port registers no earlier than the latest register less the clock report's skew limit at SS, with 10 ps to spare (runs 30 to 32).
 - `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
 
 Open:
-- Release 1.3 is not declared. Run 31, the record run of the whole flow with the spare cells in (a fresh clone of commit 4996546, resumed at the tree step with commit 1143598 after the tree step stopped on the table SRAMs), had not finished at this commit; its first closure, kit-update ECO and revision 1 are unmeasured, and so are the spare cells' cost in area, leakage, utilization and setup against run 28.
+- Release 1.3 is not declared. Run 32 is the record run of the whole flow with the spare cells in: a fresh clone of commit 4b9a113 through placement, taken on at commit 44dd3a6 from the tree step (runs/32-sram-rule-record.rst; run 31 stopped in the tree step and left no figures, runs/31-spare-record.rst). In its first closure every SRAM clock pin comes in ahead of its earliest capturing register at SS, TT and FF (the table pair T2/T3 by 27.6, 15.5 and 9.7 ps, the closest pin W3 by 8.2 ps at FF), with setup +55.7 ps at SS and hold +8.7 ps at FF; four pins were over the 320 ps slew limit (worst 345.9 ps), so `make signoff` ran the closure ECO stage on it. The closure ECO, the kit-update ECO, revision 1 and their sign-off had not finished at this commit, and the spare cells' cost in area, leakage, utilization and setup against run 28 is not yet measured.
 - Hold and slew of the metal-only change are repaired with spare buffers on the global routes only; after detailed routing the change is judged by sign-off alone, with no second round of spare buffers.
-- The routability mode: without it the tree on the spare-cell placement reads `clk` at SS 368.0 to 441.9 ps with 73.9 ps of skew on the global routes (run 30), against release 1.2's 428.3 ps and 69.8 ps at the same stage; whether it meets the 400 ps and 70 ps at sign-off is run 31's to show. One tree change tried for it did not help, and the cause found (SRAM branches on the free trunk's delay chain, balancing on placement estimates) is not yet acted on (runs/30-spare-cells.rst).
+- `clk` skew at SS: on the placement without the routability mode the first closure of run 32 meets the recovery's 400 ps of insertion (383.5 ps) and misses its 70 ps of skew (84.3 ps), while TT and FF stay inside the clock report's 100 ps. One leaf of lane 0's gated clock, five `index_a` registers that feed SRAM addresses, comes in 18 ps ahead of every other register, and without it the skew would be 65.3 ps. The tree step acts on whole gated groups and on the SRAM pairs' capturing registers, never on one early leaf, and no fix was tried (runs/32-sram-rule-record.rst). The earlier cause found on the global routes (SRAM branches on the free trunk's delay chain, runs/30-spare-cells.rst) is not acted on either.
 - The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
