@@ -80,3 +80,42 @@ The clock report on the final database, before the closure ECO:
 The skew at SS misses the recovery's 70 ps. Without the earliest leaf it would be 65.3 ps, from the first ingress port register to the latest register. At global route that earliest leaf was ``clknet_leaf_4`` of lane 0's gated clock, five ``index_a`` registers at 343.4 ps against 361.5 ps for the next register that is not an ingress port register. Those registers feed SRAM addresses and take no read data, so the tree step's delayed leaves do not reach them. A leaf that small comes in early from the tree builder, and nothing in the tree step acts on one leaf of a gated group. This is listed open, and no fix was tried in this run.
 
 The pictures runs/32-sram-rule-record-routing.png and runs/32-sram-rule-record-congestion.png show the routed first closure before the closure ECO.
+
+Closure ECO, kit-update ECO and revision 1
+------------------------------------------
+
+The closure ECO (variant ``eco``) put 34 slew buffers on 24 nets and 125 hold buffers, routed 309 nets again globally with 88,592 nets keeping their global routes, and its detailed routing took 69 minutes with no violation left. The kit-update ECO started from it, and its detailed routing took 56 minutes with no violation left. Both then went through ``make signoff-checks`` with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First closure (``eco``)
+     - Kit-update ECO
+   * - Sign-off
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
+   * - Setup at SS, hold at FF
+     - +49.7 ps, +9.7 ps
+     - +31.1 ps, +8.3 ps
+   * - ``power_mw``, ``cell_area_um2``
+     - 62.063 mW, 12,365.5 um2 (estimate)
+     - 62.531 mW, 12,453.6 um2 (estimate)
+   * - ``clk`` at SS
+     - up to 383.1 ps, skew 84.4 ps
+     - skew 88.4 ps
+   * - SRAM clock pins, closest at FF
+     - W3, 8.5 ps ahead
+     - W3, 6.8 ps ahead
+   * - Own checks
+     - layout checks fail on the skew at SS
+     - layout checks fail on the skew at SS
+
+Every SRAM clock pin of both configurations comes in ahead of its earliest capturing register at SS, TT and FF. The setup of the first closure fell from +55.7 ps to +49.7 ps in the closure ECO. Both configurations stay within 5 ps of release 1.2's +53.2 and +30.8 ps. The rows that ``--record`` wrote to the clone's runs/signoff.csv are not committed, since the run's own checks failed.
+
+``make metal-eco`` stopped at once on the kit-update ECO's final database::
+
+    metal_eco: 0 spare cells in 48 groups
+    Error: metal_eco.tcl, 421 Empty command name ""
+
+The mapping script found the 48 groups but none of their cells as free spares, so revision 1 was neither mapped nor signed off. The script had run before only on a development copy with spares put in after routing. The cause was not looked into in this run.

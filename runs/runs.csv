@@ -30,4 +30,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 29-routability-trial,68ff2bb with GPL_ROUTABILITY_DRIVEN=0 on the command line,"trial: placement, clock tree and global route without the placer's routability mode (not routed, not in a release)","+45.5 (SS, global route estimate)",,"+7.8 (FF, global route estimate)",0,,12289 (global route),87361 (global route),"HPWL after detailed placement 488,135 um against 551,117; global-route wire 804,304 against 892,112 um; usage 17.90% against 20.23%; SLVT 1.19%; media registers y 3.0 to 9.4 um, clk_media 88.4 ps; ingress +47.7 ps; clk at SS on the global routes 367.2 to 461.5 ps, skew 94.3 ps (tr3: 428.3, 69.8): layout checks failed on the clock report"
 30-spare-cells,7709e0f to 4996546 (trial clones; first record attempt from a fresh clone of ed2a56f),"trials: placement with spares with and without the routability mode, tree and global route without it; record attempt stopped in the tree step; mapping script on a development copy of run 28's kit-update ECO",,,,0,,,,"spare placement HPWL 526,225 um (mode on, 18 rounds) against 489,288 um (mode off); mode-off trial clk at SS on global routes 368.0 to 441.9 ps, skew 73.9 ps; mode-on record attempt: no register-tree net brings table SRAMs T2/T3 in time (due 313.0 ps, best 322.6 ps); flow check spare items 0 misses on the attempt's placement (48 groups, 912 spares, 1.07%, reach 22.8 um), 3 misses on a copy with a group removed; mapping 130 pins, 19 spares, equivalence pass on the mapped netlist and fail (992 registers) on the unmapped one"
 31-spare-record,"4996546 (fresh clone, empty build folder), resumed at the tree step with 1143598 and 4b9a113","record attempt of the whole flow with spare cells: stopped twice in the tree step on the table pair T2/T3, then ended with the session in the growing phase",,,,0,,,,"no figures beyond the tree step's log; T2/T3 8.5 ps behind its due time at FF after 17 delayed leaves, passed by a 10 ps allowance at FF that was then withdrawn (44dd3a6)"
-32-sram-rule-record,"4b9a113 through placement (fresh clone, empty build folder), 44dd3a6 from the tree step","record run: first closure synthesis to GDS with spare cells and the SRAM rule at both corners, closure check, closure ECO","+55.7 (SS, closure check of the first closure)",0.0,+8.7 (FF),0,0,,,"SRAM clock pins ahead of their earliest capturing register at SS/TT/FF (W3 closest, -8.2 ps at FF; T2/T3 -27.6/-15.5/-9.7 ps) after 22 leaves delayed in two rounds; clk at SS 299.2 to 383.5 ps, skew 84.3 ps (limit 70: one 5-register leaf of lane 0 18 ps early); slew 345.9 ps on 4 pins, closure ECO ran"
+32-sram-rule-record,"4b9a113 through placement (fresh clone, empty build folder), 44dd3a6 from the tree step","record run: first closure synthesis to GDS with spare cells and the SRAM rule at both corners, closure ECO, kit-update ECO, checks and sign-off with --record; revision 1 stopped","+55.7 (SS, first closure before the closure ECO); +49.7 (signed-off first closure); +31.1 (kit-update ECO)",0.0,"+8.7 (FF, before the closure ECO); +9.7; +8.3",0,0,12365 (first closure); 12454 (kit-update ECO),,"SIGNOFF PASS first closure (27) and kit-update ECO (28); SRAM clock pins ahead at SS/TT/FF in all (closest W3 at FF: 8.2 / 8.5 / 6.8 ps); own layout checks fail on clk skew at SS 84.3 / 84.4 / 88.4 ps (limit 70, one 5-register leaf of lane 0 18 ps early); closure ECO 34 slew and 125 hold buffers; metal-eco stopped: 0 spare cells found in 48 groups"

@@ -51,7 +51,7 @@ Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
 - `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
 
 Open:
-- Release 1.3 is not declared. Run 32 is the record run of the whole flow with the spare cells in: a fresh clone of commit 4b9a113 through placement, taken on at commit 44dd3a6 from the tree step (runs/32-sram-rule-record.rst; run 31 stopped in the tree step and left no figures, runs/31-spare-record.rst). In its first closure every SRAM clock pin comes in ahead of its earliest capturing register at SS, TT and FF (the table pair T2/T3 by 27.6, 15.5 and 9.7 ps, the closest pin W3 by 8.2 ps at FF), with setup +55.7 ps at SS and hold +8.7 ps at FF; four pins were over the 320 ps slew limit (worst 345.9 ps), so `make signoff` ran the closure ECO stage on it. The closure ECO, the kit-update ECO, revision 1 and their sign-off had not finished at this commit, and the spare cells' cost in area, leakage, utilization and setup against run 28 is not yet measured.
+- Release 1.3 is not declared. Run 32 is the record run of the whole flow with the spare cells in: a fresh clone of commit 4b9a113 through placement, taken on at commit 44dd3a6 from the tree step (runs/32-sram-rule-record.rst; run 31 stopped in the tree step and left no figures, runs/31-spare-record.rst). In its first closure every SRAM clock pin comes in ahead of its earliest capturing register at SS, TT and FF (the table pair T2/T3 by 27.6, 15.5 and 9.7 ps, the closest pin W3 by 8.2 ps at FF), with setup +55.7 ps at SS and hold +8.7 ps at FF; four pins were over the 320 ps slew limit (worst 345.9 ps), so `make signoff` ran the closure ECO stage on it (34 slew and 125 hold buffers). The signed-off first closure and the kit-update ECO gave SIGNOFF PASS (27 and 28 passed; setup +49.7 and +31.1 ps at SS, hold +9.7 and +8.3 ps at FF, 62.063 and 62.531 mW, 12,365.5 and 12,453.6 um2, estimates), with every SRAM clock pin ahead at SS, TT and FF (closest W3 at FF, 8.5 and 6.8 ps), but the own layout checks of both fail on the `clk` skew at SS (84.4 and 88.4 ps, below). Revision 1 is not built: `make metal-eco` stopped at once on the kit-update ECO's database, finding none of the 48 groups' cells as free spares, cause not looked into. The records were not committed to runs/signoff.csv, and the spare cells' cost against run 28 is not yet worked out.
 - Hold and slew of the metal-only change are repaired with spare buffers on the global routes only; after detailed routing the change is judged by sign-off alone, with no second round of spare buffers.
 - `clk` skew at SS: on the placement without the routability mode the first closure of run 32 meets the recovery's 400 ps of insertion (383.5 ps) and misses its 70 ps of skew (84.3 ps), while TT and FF stay inside the clock report's 100 ps. One leaf of lane 0's gated clock, five `index_a` registers that feed SRAM addresses, comes in 18 ps ahead of every other register, and without it the skew would be 65.3 ps. The tree step acts on whole gated groups and on the SRAM pairs' capturing registers, never on one early leaf, and no fix was tried (runs/32-sram-rule-record.rst). The earlier cause found on the global routes (SRAM branches on the free trunk's delay chain, runs/30-spare-cells.rst) is not acted on either.
 - The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
