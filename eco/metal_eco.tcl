@@ -127,7 +127,7 @@ proc location {inst} {
 
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_([0-9]+_[0-9]+)_} [$inst getName] -> group]} {
+  if {[regexp {^spare_([bc][0-9]+_[0-9]+)_} [$inst getName] -> group]} {
     dict set spares [$inst getName] [list $inst $group]
   }
 }

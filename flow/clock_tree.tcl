@@ -499,13 +499,16 @@ set port_target [expr {$mean - 25.0}]
 
 # The clock report counts the port registers in the skew at the registers,
 # so they come in no earlier than the latest register less that limit, with
-# 10 ps kept for routing.
+# 20 ps kept: in run 32 the routed skew at SS came out 5 ps over the
+# estimate here, and the kit-update ECO's raised capacitance took the
+# latest register 11.9 ps later and the port registers only 4.3 ps.
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
+set skew_margin 20.0
 set latest [tcl::mathfunc::max {*}[lmap iterm $all {arrival $iterm max}]]
-if {$port_target < $latest - $skew_limit + 10.0} {
+if {$port_target < $latest - $skew_limit + $skew_margin} {
   puts [format "clock tree: ingress port registers aimed at %.1f ps instead of %.1f ps, the latest register is at %.1f ps" \
-    [expr {$latest - $skew_limit + 10.0}] $port_target $latest]
-  set port_target [expr {$latest - $skew_limit + 10.0}]
+    [expr {$latest - $skew_limit + $skew_margin}] $port_target $latest]
+  set port_target [expr {$latest - $skew_limit + $skew_margin}]
 }
 
 set port_groups {}
@@ -554,6 +557,150 @@ foreach group $port_groups {
   puts [format "clock tree: %d ingress port registers on %s, %+.1f ps against the mean at the slow corner (%+.1f ps before)" \
     [llength [dict get $group loads]] [dict get $group name] [expr {[mean_arrival [dict get $group loads]] - $mean}] \
     [expr {[dict get $group before] - $mean}]]
+}
+
+# Early leaves
+
+# The gated groups are balanced by their mean, so a short leaf of a group
+# can still come in far ahead of every other register: in run 32 a leaf of
+# five registers of lane 0 came in 18 ps ahead of all the rest at SS and
+# took the skew at the registers to 84.3 ps against the clock report's 70.
+# The clock report counts every register, so each net whose registers come
+# in before the latest register less that limit, with the margin kept for
+# the port registers above, gets a stage ahead of it, up to three stages. A
+# leaf driven by a buffer gets the stage ahead of its buffer. Where the net
+# also feeds buffers of the tree, or has no buffer driver, its early
+# registers go onto a buffer of their own by their centroid instead, which
+# is then a leaf like the others. A stage that brings a register in after
+# the latest register comes off again, and a leaf still early is listed;
+# the clock report then judges it. The ingress port registers' branches are
+# left as aimed.
+set registers [registers_below [[$block findBTerm clk] getNet] 1]
+set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
+set floor [expr {$latest - $skew_limit + $skew_margin}]
+set port_nets {}
+foreach iterm $port_clocks {
+  dict set port_nets [[$iterm getNet] getName] 1
+}
+set early_leaves {}
+foreach iterm $registers {
+  set net [$iterm getNet]
+  if {[dict exists $port_nets [$net getName]] || [arrival $iterm max] >= $floor} continue
+  dict set early_leaves [$net getName] $net
+}
+
+# The registers a net drives itself, and whether the net is a leaf of a
+# buffer with nothing else on it
+proc direct_registers {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+}
+proc plain_leaf {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[llength [direct_registers $net]] == [llength [$net getITerms]] - 1}]
+}
+proc register_span {iterms} {
+  set arrivals [lmap iterm $iterms {arrival $iterm max}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+# One stage ahead of a leaf: a buffer ahead of a plain leaf's buffer, or a
+# buffer of their own for the early registers of any other net. Returns the
+# leaf net and what undoes the stage.
+proc early_stage {net floor name} {
+  if {[plain_leaf $net]} {
+    set pin [[[$net getFirstOutput] getInst] findITerm A]
+    return [list $net [list chain $pin [delay_chain $name $pin 1]]]
+  }
+  set loads [lmap iterm [direct_registers $net] {
+    if {[arrival $iterm max] >= $floor} continue
+    set iterm
+  }]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] px py
+    set x [expr {$x + $px / [llength $loads]}]
+    set y [expr {$y + $py / [llength $loads]}]
+  }
+  set buffer [add_buffer ${name}_1 $::clock_buffer [list $x $y]]
+  [$buffer findITerm A] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set leaf [connect_net ${name}_net_1 [concat [list [$buffer findITerm Y]] $loads]]
+  return [list $leaf [list split $net $buffer $loads]]
+}
+proc undo_early_stage {undo} {
+  if {[lindex $undo 0] eq "chain"} {
+    undo_chain [lindex $undo 1] [lindex $undo 2]
+    return
+  }
+  lassign $undo kind net buffer loads
+  set leaf [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+}
+
+# Each entry: the leaf net now, its registers, their span before, and the
+# stages with what undoes each
+set early {}
+dict for {name net} $early_leaves {
+  set loads [lmap iterm [direct_registers $net] {
+    if {[arrival $iterm max] >= $floor && ![plain_leaf $net]} continue
+    set iterm
+  }]
+  dict set early $name [dict create net $net loads $loads before [register_span $loads] stages {}]
+}
+set pending [dict keys $early]
+set early_count 0
+for {set round 1} {$round <= 3 && [llength $pending]} {incr round} {
+  foreach name $pending {
+    lassign [early_stage [dict get $early $name net] $floor clkearly_$early_count] leaf undo
+    incr early_count
+    dict set early $name net $leaf
+    dict set early $name stages [concat [dict get $early $name stages] [list [list $undo [dict get $early $name net]]]]
+  }
+  estimate_parasitics -placement
+  set next {}
+  set undone 0
+  foreach name $pending {
+    lassign [register_span [dict get $early $name loads]] low high
+    if {$high > $latest} {
+      lassign [lindex [dict get $early $name stages] end] undo
+      undo_early_stage $undo
+      set stages [lrange [dict get $early $name stages] 0 end-1]
+      dict set early $name stages $stages
+      if {[llength $stages]} {
+        dict set early $name net [lindex $stages end 1]
+      } elseif {[lindex $undo 0] eq "split"} {
+        dict set early $name net [lindex $undo 1]
+      }
+      incr undone
+    } elseif {$low < $floor} {
+      lappend next $name
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  set pending $next
+}
+dict for {name entry} $early {
+  lassign [dict get $entry before] before_low before_high count
+  lassign [register_span [dict get $entry loads]] low high
+  puts [format "clock tree: %d stages ahead of %d early registers of %s, %.1f .. %.1f ps (%.1f .. %.1f ps before), %s" \
+    [llength [dict get $entry stages]] $count $name $low $high $before_low $before_high \
+    [expr {$low < $floor ? [format "still before %.1f ps" $floor] : "in range"}]]
 }
 
 # SRAM clocks
