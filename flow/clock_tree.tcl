@@ -179,13 +179,13 @@ while {$bypassed} {
 # buffers ahead of its clock pin, one stage for every 20 ps or so, and the
 # chain is then trimmed by a stage if that brings the group closer to the
 # mean.
-proc delay_chain {name pin stages} {
+proc delay_chain {name pin stages {master ""}} {
   set feed [$pin getNet]
   set location [pin_location $pin]
   $pin disconnect
   set insts {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [add_buffer ${name}_$stage $::clock_buffer $location]
+    set buffer [add_buffer ${name}_$stage [expr {$master eq "" ? $::clock_buffer : $master}] $location]
     [$buffer findITerm A] connect $feed
     if {$stage < $stages} {
       set feed [connect_net ${name}_net_$stage [list [$buffer findITerm Y]]]
@@ -499,11 +499,13 @@ set port_target [expr {$mean - 25.0}]
 
 # The clock report counts the port registers in the skew at the registers,
 # so they come in no earlier than the latest register less that limit, with
-# 20 ps kept: in run 32 the routed skew at SS came out 5 ps over the
-# estimate here, and the kit-update ECO's raised capacitance took the
-# latest register 11.9 ps later and the port registers only 4.3 ps.
+# 30 ps kept. In run 32 the earliest group's mean came in 58.5 ps before
+# the latest register here, 6.6 ps before its target, and the earliest port
+# register 65.3 ps before it on the routed first closure and 72.9 ps in the
+# kit-update ECO, whose raised capacitance took the latest register 11.9 ps
+# later and the port registers only 4.3 ps.
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
-set skew_margin 20.0
+set skew_margin 30.0
 set latest [tcl::mathfunc::max {*}[lmap iterm $all {arrival $iterm max}]]
 if {$port_target < $latest - $skew_limit + $skew_margin} {
   puts [format "clock tree: ingress port registers aimed at %.1f ps instead of %.1f ps, the latest register is at %.1f ps" \
@@ -571,10 +573,13 @@ foreach group $port_groups {
 # leaf driven by a buffer gets the stage ahead of its buffer. Where the net
 # also feeds buffers of the tree, or has no buffer driver, its early
 # registers go onto a buffer of their own by their centroid instead, which
-# is then a leaf like the others. A stage that brings a register in after
-# the latest register comes off again, and a leaf still early is listed;
-# the clock report then judges it. The ingress port registers' branches are
-# left as aimed.
+# is then a leaf like the others. The stage ahead of a leaf buffer drives
+# that buffer's input alone, so it is a BUFx4f rather than the tree's
+# BUFx16f: at this margin 173 leaves took a stage on run 32's clock tree
+# database with the placement estimate. A stage that brings a register in
+# after the latest register comes off again, and a leaf still early is
+# listed; the clock report then judges it. The ingress port registers'
+# branches are left as aimed.
 set registers [registers_below [[$block findBTerm clk] getNet] 1]
 set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
 set floor [expr {$latest - $skew_limit + $skew_margin}]
@@ -615,7 +620,7 @@ proc register_span {iterms} {
 proc early_stage {net floor name} {
   if {[plain_leaf $net]} {
     set pin [[[$net getFirstOutput] getInst] findITerm A]
-    return [list $net [list chain $pin [delay_chain $name $pin 1]]]
+    return [list $net [list chain $pin [delay_chain $name $pin 1 BUFx4f_ASAP7_75t_L]]]
   }
   set loads [lmap iterm [direct_registers $net] {
     if {[arrival $iterm max] >= $floor} continue
