@@ -6,6 +6,28 @@
 source [file join [file dirname [info script]] hold_repair.tcl]
 
 global_route -start_incremental
+
+# Early leaves on the global routes
+
+# The tree step judges the skew at the registers on the placement estimate,
+# which reads the clock's spread narrower than the global routes and the
+# routed database do: in run 33 the step brought every leaf to
+# within 40 ps of the latest register, and the global routes gave 70.5 ps
+# of skew at SS, the routed first closure 74.1 ps. The global routes track
+# the routed figure within 4 ps (runs 32 and 33), so every leaf with a
+# register earlier than the latest register less the clock report's skew
+# limit at SS plus 15 ps gets stages ahead of it here, as in the tree step
+# (procedure raise_early_leaves): 4 ps for the routed database, up to 8 ps
+# for the kit-update ECO's raised capacitance (run 32: the latest register
+# 11.9 ps later, the port registers 4.3 ps) and 3 ps to spare. The hold
+# passes below then take the hold that these stages cost.
+source [file join [file dirname [info script]] clock_procs.tcl]
+estimate_parasitics -global_routing
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
+set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1]
+set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
+raise_early_leaves [expr {$latest - $skew_limit + 15.0}] $latest clkgrt -global_routing
+
 repair_functional_hold
 repair_timing_helper -hold
 detailed_placement -max_displacement $::env(LEGALIZER_REACH)
