@@ -3,7 +3,9 @@
 # a procedure, so the procedures read the unit and the clock buffer from
 # the global namespace.
 set ::clock_tree_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set ::clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+# The flow hands CTS_BUF_LIST to the clock tree stage only; later stages
+# take the buffer that flow/config.mk names there.
+set ::clock_buffer [expr {[info exists ::env(CTS_BUF_LIST)] ? [lindex $::env(CTS_BUF_LIST) 0] : "BUFx16f_ASAP7_75t_L"}]
 
 proc microns {value} {
   return [expr {double($value) / $::clock_tree_dbu}]
