@@ -66,6 +66,18 @@ proc free_tree {port} {
   return $nets
 }
 
+# The mean location of some pins
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] px py
+    set x [expr {$x + $px / [llength $iterms]}]
+    set y [expr {$y + $py / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
 proc add_buffer {name master location} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   lassign $location x y
@@ -159,8 +171,8 @@ proc register_span {iterms} {
 # One stage ahead of a leaf: a buffer ahead of a plain leaf's buffer, or a
 # buffer of their own for the early registers of any other net. Returns the
 # leaf net and what undoes the stage.
-proc early_stage {net floor name} {
-  if {[plain_leaf $net]} {
+proc early_stage {net floor name mode} {
+  if {$mode eq "chain" && [plain_leaf $net]} {
     set pin [[[$net getFirstOutput] getInst] findITerm A]
     return [list $net [list chain $pin [delay_chain $name $pin 1 BUFx4f_ASAP7_75t_L]]]
   }
@@ -168,14 +180,7 @@ proc early_stage {net floor name} {
     if {[arrival $iterm max] >= $floor} continue
     set iterm
   }]
-  set x 0.0
-  set y 0.0
-  foreach iterm $loads {
-    lassign [pin_location $iterm] px py
-    set x [expr {$x + $px / [llength $loads]}]
-    set y [expr {$y + $py / [llength $loads]}]
-  }
-  set buffer [add_buffer ${name}_1 $::clock_buffer [list $x $y]]
+  set buffer [add_buffer ${name}_1 $::clock_buffer [centroid $loads]]
   [$buffer findITerm A] connect $net
   foreach iterm $loads {
     $iterm disconnect
@@ -215,8 +220,11 @@ proc undo_early_stage {undo} {
 # BUFx16f. A stage that brings a register in after the latest register
 # comes off again, and a leaf still early is listed; the clock report then
 # judges it. The ingress port registers' branches (clkport_*) are left as
-# aimed. Parasitics are taken as the caller names them.
-proc raise_early_leaves {floor latest prefix parasitics} {
+# aimed. The caller gives the mode (chain: a plain leaf gets its stage
+# ahead of its buffer; split: every net's early registers get a buffer of
+# their own), a script run before each round of changes and one that
+# brings the parasitics up to date after it.
+proc raise_early_leaves {floor latest prefix begin update mode} {
   set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1]
   set early_leaves {}
   foreach iterm $registers {
@@ -230,7 +238,7 @@ proc raise_early_leaves {floor latest prefix parasitics} {
   set early {}
   dict for {name net} $early_leaves {
     set loads [lmap iterm [direct_registers $net] {
-      if {[arrival $iterm max] >= $floor && ![plain_leaf $net]} continue
+      if {[arrival $iterm max] >= $floor && ($mode ne "chain" || ![plain_leaf $net])} continue
       set iterm
     }]
     dict set early $name [dict create net $net loads $loads before [register_span $loads] stages {}]
@@ -238,19 +246,23 @@ proc raise_early_leaves {floor latest prefix parasitics} {
   set pending [dict keys $early]
   set count 0
   for {set round 1} {$round <= 3 && [llength $pending]} {incr round} {
+    uplevel #0 $begin
     foreach name $pending {
-      lassign [early_stage [dict get $early $name net] $floor ${prefix}_$count] leaf undo
+      lassign [early_stage [dict get $early $name net] $floor ${prefix}_$count $mode] leaf undo
       incr count
       dict set early $name net $leaf
       dict set early $name stages [concat [dict get $early $name stages] [list [list $undo $leaf]]]
     }
-    estimate_parasitics $parasitics
+    uplevel #0 $update
     set next {}
     set undone 0
     foreach name $pending {
       lassign [register_span [dict get $early $name loads]] low high
       if {$high > $latest} {
         lassign [lindex [dict get $early $name stages] end] undo
+        if {!$undone} {
+          uplevel #0 $begin
+        }
         undo_early_stage $undo
         set stages [lrange [dict get $early $name stages] 0 end-1]
         dict set early $name stages $stages
@@ -265,7 +277,7 @@ proc raise_early_leaves {floor latest prefix parasitics} {
       }
     }
     if {$undone} {
-      estimate_parasitics $parasitics
+      uplevel #0 $update
     }
     set pending $next
   }

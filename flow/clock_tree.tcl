@@ -287,15 +287,8 @@ foreach net [$block getNets] {
   }
 
   foreach cluster $clusters {
-    set x 0.0
-    set y 0.0
-    foreach iterm $cluster {
-      lassign [pin_location $iterm] px py
-      set x [expr {$x + $px / [llength $cluster]}]
-      set y [expr {$y + $py / [llength $cluster]}]
-    }
     set name clkfar_[llength $groups]
-    lappend groups [dict create name $name net $net loads $cluster location [list $x $y] \
+    lappend groups [dict create name $name net $net loads $cluster location [centroid $cluster] \
       target $target feeds [ancestors $net] before [mean_arrival $cluster]]
   }
 }
@@ -390,14 +383,7 @@ set count [expr {int(ceil([llength $port_clocks] / 24.0))}]
 set size [expr {int(ceil([llength $port_clocks] / double($count)))}]
 for {set start 0} {$start < [llength $port_clocks]} {incr start $size} {
   set loads [lrange $port_clocks $start [expr {$start + $size - 1}]]
-  set x 0.0
-  set y 0.0
-  foreach iterm $loads {
-    lassign [pin_location $iterm] px py
-    set x [expr {$x + $px / [llength $loads]}]
-    set y [expr {$y + $py / [llength $loads]}]
-  }
-  lappend port_groups [dict create name clkport_[llength $port_groups] loads $loads location [list $x $y] \
+  lappend port_groups [dict create name clkport_[llength $port_groups] loads $loads location [centroid $loads] \
     target $port_target feeds [ancestors [[lindex $loads 0] getNet]] before [mean_arrival $loads]]
 }
 set port_leaves {}
@@ -442,7 +428,7 @@ foreach group $port_groups {
 # estimate, 173 leaves took a stage at this margin.
 set registers [registers_below [[$block findBTerm clk] getNet] 1]
 set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
-raise_early_leaves [expr {$latest - $skew_limit + $skew_margin}] $latest clkearly -placement
+raise_early_leaves [expr {$latest - $skew_limit + $skew_margin}] $latest clkearly {} {estimate_parasitics -placement} chain
 
 # SRAM clocks
 

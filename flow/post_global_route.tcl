@@ -5,8 +5,6 @@
 # buffer get it.
 source [file join [file dirname [info script]] hold_repair.tcl]
 
-global_route -start_incremental
-
 # Early leaves on the global routes
 
 # The tree step judges the skew at the registers on the placement estimate,
@@ -20,13 +18,22 @@ global_route -start_incremental
 # (procedure raise_early_leaves): 4 ps for the routed database, up to 8 ps
 # for the kit-update ECO's raised capacitance (run 32: the latest register
 # 11.9 ps later, the port registers 4.3 ps) and 3 ps to spare. The hold
-# passes below then take the hold that these stages cost.
+# passes below then take the hold that these stages cost. Each early
+# net's early registers get a buffer of their own by their centroid: a
+# stage ahead of a leaf buffer at its input pin unloads the wire up to it,
+# and on run 33's global routes three lane 0 leaves came in up to 23 ps
+# earlier with three such stages. Each round is routed by the incremental
+# global route before its parasitics are read, since the resizer's repair
+# stopped on an inconsistent parasitics state when they were read inside
+# an incremental route.
 source [file join [file dirname [info script]] clock_procs.tcl]
-estimate_parasitics -global_routing
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
 set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1]
 set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
-raise_early_leaves [expr {$latest - $skew_limit + 15.0}] $latest clkgrt -global_routing
+raise_early_leaves [expr {$latest - $skew_limit + 15.0}] $latest clkgrt \
+  {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing} split
+
+global_route -start_incremental
 
 repair_functional_hold
 repair_timing_helper -hold
