@@ -22,16 +22,16 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 # net's early registers get a buffer of their own by their centroid: a
 # stage ahead of a leaf buffer at its input pin unloads the wire up to it,
 # and on run 33's global routes three lane 0 leaves came in up to 23 ps
-# earlier with three such stages. Each round is routed by the incremental
-# global route before its parasitics are read, since the resizer's repair
-# stopped on an inconsistent parasitics state when they were read inside
-# an incremental route.
+# earlier with three such stages. Each round is routed again in full (22 s
+# on run 33's database) before its parasitics are read: with the new nets
+# routed by the incremental global route, the hold repair below stopped on
+# an inconsistent parasitics state.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_SS)] ? $::env(CLOCK_SKEW_LIMIT_SS) : 70.0}]
 set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet] 1]
 set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm max}]]
 raise_early_leaves [expr {$latest - $skew_limit + 15.0}] $latest clkgrt \
-  {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing} split
+  {} {global_route -congestion_iterations 30; estimate_parasitics -global_routing} split
 
 global_route -start_incremental
 
