@@ -31,3 +31,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 30-spare-cells,7709e0f to 4996546 (trial clones; first record attempt from a fresh clone of ed2a56f),"trials: placement with spares with and without the routability mode, tree and global route without it; record attempt stopped in the tree step; mapping script on a development copy of run 28's kit-update ECO",,,,0,,,,"spare placement HPWL 526,225 um (mode on, 18 rounds) against 489,288 um (mode off); mode-off trial clk at SS on global routes 368.0 to 441.9 ps, skew 73.9 ps; mode-on record attempt: no register-tree net brings table SRAMs T2/T3 in time (due 313.0 ps, best 322.6 ps); flow check spare items 0 misses on the attempt's placement (48 groups, 912 spares, 1.07%, reach 22.8 um), 3 misses on a copy with a group removed; mapping 130 pins, 19 spares, equivalence pass on the mapped netlist and fail (992 registers) on the unmapped one"
 31-spare-record,"4996546 (fresh clone, empty build folder), resumed at the tree step with 1143598 and 4b9a113","record attempt of the whole flow with spare cells: stopped twice in the tree step on the table pair T2/T3, then ended with the session in the growing phase",,,,0,,,,"no figures beyond the tree step's log; T2/T3 8.5 ps behind its due time at FF after 17 delayed leaves, passed by a 10 ps allowance at FF that was then withdrawn (44dd3a6)"
 32-sram-rule-record,"4b9a113 through placement (fresh clone, empty build folder), 44dd3a6 from the tree step","record run: first closure synthesis to GDS with spare cells and the SRAM rule at both corners, closure ECO, kit-update ECO, checks and sign-off with --record; revision 1 stopped","+55.7 (SS, first closure before the closure ECO); +49.7 (signed-off first closure); +31.1 (kit-update ECO)",0.0,"+8.7 (FF, before the closure ECO); +9.7; +8.3",0,0,12365 (first closure); 12454 (kit-update ECO),,"SIGNOFF PASS first closure (27) and kit-update ECO (28); SRAM clock pins ahead at SS/TT/FF in all (closest W3 at FF: 8.2 / 8.5 / 6.8 ps); own layout checks fail on clk skew at SS 84.3 / 84.4 / 88.4 ps (limit 70, one 5-register leaf of lane 0 18 ps early); closure ECO 34 slew and 125 hold buffers; metal-eco stopped: 0 spare cells found in 48 groups"
+33-release-attempt,"e1ad26f (fresh clone, empty build folder, make signoff SIGNOFF_FLAGS=--release)",release run stopped in the closure ECO stage after the first closure to GDS,"+47.7 (SS, first closure before the closure ECO)",0.0,+8.4 (FF),0,0,,,"first closure only; SRAM clock pins ahead at SS/TT/FF (closest W3 10.0 / 4.7 / 1.7 ps); clk skew at SS 74.1 ps over 70 (global routes 70.5 ps), egress entry group 1 latest at +34.9 ps; 7 pins over the slew limit (worst 348.1 ps); tree step took 113 early leaves; no sign-off"

@@ -44,16 +44,17 @@ Power and area recovery after release 1.1, in release 1.2: sign-off's power figu
 Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
 - Spare cells: `flow/spare_cells.tcl` places 48 groups of 19 cells (40 on a grid over the logic band, two in each macro channel) after the taps, tied to their group's TIELO, FIRM and dont-touch; the mix, with its reasons, is in the specification. The flow check holds their count, mix, ties, the kit update's bans, their share (912 spares, 1.07% of the standard cells other than taps) and their reach (every standard cell within 22.8 um of a group on run 30's placement, limit 25 um), and was seen failing on a copy with a group removed and an input untied (runs/30-spare-cells.rst).
 - Revision 1: `eco/revision1_rtl.patch` and `eco/revision1_bench.patch` (reference model and testbench, written from the interface by a different author), applied by `make metal-sources` to a copy under build/metal; `make metal-bench` runs the patched testbench on the patched RTL in CI beside the frozen one (all twelve runs pass; each bench fails all twelve runs on the other revision's RTL). `signoff/dsd2pcm_metal.toml` is its sign-off configuration, frozen against the kit-update ECO's final database on `base_layers`, ports, pins, pin order, outline, clock tree and the layers V7 to M9.
-- The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). With the step that hangs the copies' shared inputs on a spare BUFx4f and the repair of hold and slew with spare buffers on the global routes (worst changed load there: setup +181.0 ps, hold +17.5 ps, slew 308.2 ps on a net with its own driver), the copy took 21 spares and 150 connections, and equivalence passed again. It has not yet run on a flow database.
+- The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). With the step that hangs the copies' shared inputs on a spare BUFx4f and the repair of hold and slew with spare buffers on the global routes (worst changed load there: setup +181.0 ps, hold +17.5 ps, slew 308.2 ps on a net with its own driver), the copy took 21 spares and 150 connections, and equivalence passed again. On run 32's kit-update ECO database it mapped the change and failed sign-off's routing check (below, under Open).
 - The design review of both plans (doc/design_review.rst, section Spare cells and revision 1) found five faults, each fixed as listed there.
 - Placement without the placer's routability mode (flow/config.mk, with the reason).
-- The tree step brings each SRAM pair in 5 ps ahead of its earliest capturing register at both SS and FF, the rule that the clock report holds on the routed database with no margin. When no net of the register tree does, it delays the early leaves of the pair's capturing registers, up to three rounds, and undoes a delayed leaf that would come in after the latest register. It aims the ingress port registers no earlier than the latest register less the clock report's skew limit at SS, with 10 ps to spare (runs 30 to 32).
+- The tree step brings each SRAM pair in 5 ps ahead of its earliest capturing register at both SS and FF, the rule that the clock report holds on the routed database with no margin. When no net of the register tree does, it delays the early leaves of the pair's capturing registers, up to three rounds, and undoes a delayed leaf that would come in after the latest register. It aims the ingress port registers no earlier than the latest register less the clock report's skew limit at SS, with 30 ps to spare, and gives every leaf with a register earlier than that floor up to three stages ahead of its buffer (runs 30 to 33). Since the placement estimate reads the clock's spread narrower than the routes, the end of the global-route stage takes the early leaves again on the global routes, against the latest register less the limit plus 15 ps, each net's early registers on a buffer of their own; the hold that these stages cost is left to the closure ECO stage (commit 841714c, run 34).
 - `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
 
 Open:
-- Release 1.3 is not declared. Run 32 is the record run of the whole flow with the spare cells in: a fresh clone of commit 4b9a113 through placement, taken on at commit 44dd3a6 from the tree step (runs/32-sram-rule-record.rst; run 31 stopped in the tree step and left no figures, runs/31-spare-record.rst). In its first closure every SRAM clock pin comes in ahead of its earliest capturing register at SS, TT and FF (the table pair T2/T3 by 27.6, 15.5 and 9.7 ps, the closest pin W3 by 8.2 ps at FF), with setup +55.7 ps at SS and hold +8.7 ps at FF; four pins were over the 320 ps slew limit (worst 345.9 ps), so `make signoff` ran the closure ECO stage on it (34 slew and 125 hold buffers). The signed-off first closure and the kit-update ECO gave SIGNOFF PASS (27 and 28 passed; setup +49.7 and +31.1 ps at SS, hold +9.7 and +8.3 ps at FF, 62.063 and 62.531 mW, 12,365.5 and 12,453.6 um2, estimates), with every SRAM clock pin ahead at SS, TT and FF (closest W3 at FF, 8.5 and 6.8 ps), but the own layout checks of both fail on the `clk` skew at SS (84.4 and 88.4 ps, below). Revision 1 is not built: `make metal-eco` stopped at once on the kit-update ECO's database, finding none of the 48 groups' cells as free spares, cause not looked into. The records were not committed to runs/signoff.csv, and the spare cells' cost against run 28 is not yet worked out.
+- Release 1.3 is not declared, and no release run has finished since the SRAM rule was restored. Run 32 (record run, runs/32-sram-rule-record.rst): every SRAM clock pin ahead of its earliest capturing register at SS, TT and FF in the first closure, the signed-off first closure (closure ECO) and the kit-update ECO, both of which gave SIGNOFF PASS (27 and 28 passed; setup +49.7 and +31.1 ps at SS, hold +9.7 and +8.3 ps at FF, 62.063 and 62.531 mW, 12,365.5 and 12,453.6 um2, estimates), but `clk` skew at SS of 84.4 and 88.4 ps failed their own layout checks. Run 33 (runs/33-release-attempt.rst) is `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit e1ad26f, whose tree step takes early leaves: its first closure's final database had every SRAM clock pin ahead at SS, TT and FF (closest W3, by 10.0, 4.7 and 1.7 ps), setup +47.7 ps at SS and hold +8.4 ps at FF, seven pins over the slew limit (worst 348.1 ps), and `clk` skew at SS of 74.1 ps against 70, so the run was stopped in its closure ECO. Run 34 (runs/34-grt-early-leaves.rst) takes run 33's clock tree database through the early leaves on the global routes (commit 841714c) to a routed first closure; it is a development run, not a release run. The records were not committed to runs/signoff.csv, and the spare cells' cost against run 28 is not yet worked out.
+- Revision 1 is not built. `make metal-eco` read the spare cells by a name pattern of its development copy and found none of the flow's (fixed in commit d0a06c6). Tried again on run 32's kit-update ECO database, it mapped revision 1 onto 20 spares with 149 pins reconnected and 88 nets to route (worst changed load on the global routes: setup +180.4 ps, hold +17.5 ps, slew 188.9 ps), but detailed routing of the changed nets with every other wire held ended with two M2 shorts at the pins of two spare BUFx4f (`metal_spare_b7_1_BUFx4f_13` and `metal_spare_b8_0_BUFx4f_13`), which routing those nets again does not clear, so sign-off's routing check fails (2 shorts, 25 corner spacings). The cause is not looked into.
 - Hold and slew of the metal-only change are repaired with spare buffers on the global routes only; after detailed routing the change is judged by sign-off alone, with no second round of spare buffers.
-- `clk` skew at SS: on the placement without the routability mode the first closure of run 32 meets the recovery's 400 ps of insertion (383.5 ps) and misses its 70 ps of skew (84.3 ps), while TT and FF stay inside the clock report's 100 ps. One leaf of lane 0's gated clock, five `index_a` registers that feed SRAM addresses, comes in 18 ps ahead of every other register, and without it the skew would be 65.3 ps. The tree step acts on whole gated groups and on the SRAM pairs' capturing registers, never on one early leaf, and no fix was tried (runs/32-sram-rule-record.rst). The earlier cause found on the global routes (SRAM branches on the free trunk's delay chain, runs/30-spare-cells.rst) is not acted on either.
+- `clk` skew at SS against the recovery's 70 ps. The tree step judges the skew on the placement estimate, which reads the clock's spread narrower than the routes: in run 33 the step brought every leaf within 40 ps of the latest register, the global routes gave 70.5 ps and the routed first closure 74.1 ps, with the egress entry group 1 latest at +34.9 ps against the mean, 11.1 ps after the next group, and lane 0's groups earliest. The early leaves on the global routes (run 34) brought the global-route skew to 60.3 ps; the routed figure is in the run's record. The late egress group itself is not acted on: the tree step delays early groups and never brings a late one in. The hold that the stages on the global routes cost is left to the closure ECO stage, since the resizer's hold repair stopped on an inconsistent parasitics state (EST-0104) after the pass; the cause in the resizer is not looked into. The kit-update ECO's skew on the new tree has not been measured.
 - The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
