@@ -38,4 +38,9 @@ The clock report on the global routes:
 
 The ingress inputs' worst slack at SS on the global routes is 37.7 ps.
 
-Detailed routing and the final step were running when this record was first committed; their figures follow below when they are in.
+First closure
+-------------
+
+Detailed routing ended with no violation (61 minutes). On the final database, the closure check (``signoff run --only slack,electrical``) failed: setup +50.5 ps at SS, hold -0.4 ps at FF on one endpoint (``u_window_store/staging_data[120]`` to ``g_bank[2]``'s ``wd_in[120]``), and four pins over the slew limit at SS (worst ``u_window_store/place10412/A`` at 345.0 ps, the net of runs 32 and 33). The closure ECO stage was not run.
+
+Own layout checks on the final database: ``clk`` at SS 324.2 to 385.4 ps, insertion inside 400 ps and skew 61.2 ps inside 70 (run 33: 74.1 ps); at TT 53.5 ps, at FF 51.7 ps. The ingress inputs' worst slack at SS is 50.5 ps. The SRAM rule fails for the window pair W2, W3: ahead of its earliest capturing register by 3.8 and 2.1 ps at SS, but after it by 0.1 and 2.0 ps at TT and by 2.9 and 4.5 ps at FF; every other SRAM clock pin is ahead at all three corners. The cause is not yet confirmed. The likely one, from how the pass works: splitting a net's early registers onto a buffer of their own takes load off the net's buffer, so the registers left on it come in earlier, and the pass does not look at the SRAM pairs' due times after it; the W2, W3 pair had 1.7 ps to spare at FF in run 33.
