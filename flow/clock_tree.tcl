@@ -493,8 +493,15 @@ foreach net [free_tree clk] {
 set candidates [lsort -real -decreasing -index 2 $candidates]
 
 # A pair is due by the earliest arrival of the registers that take its
-# read data, less a margin, at both corners.
-set ::sram_margin 5.0
+# read data, less a margin of 20 ps, at both corners. The margin covers the
+# placement estimate's error on a pair's arrival against its registers:
+# on runs 33 and 34 the routed pair came in up to 15.6 ps (SS) and 11.9 ps
+# (FF) later against its earliest capturing register than the estimate
+# had it here (W2, W3). An early SRAM clock costs setup on the register
+# paths into the macros and hold on their read data, which on run 34's
+# routed layout had at least 258 ps at SS and 118 ps at FF, and adds hold
+# on the paths into the macros, where W2 had -0.4 ps at FF.
+set ::sram_margin 20.0
 proc pair_target {pair} {
   set slow {}
   set fast {}

@@ -47,7 +47,7 @@ Release 1.3 work since release 1.2 (not released; main from commit 7709e0f on):
 - The mapping script `eco/metal_eco.tcl` (`make metal-eco`) finds the FIFO write logic by query, rewires it onto the nearest free spares (16 copies of the two gates that synthesis shares among the sign bits) and routes only the changed nets with every other wire held. On a development copy of run 28's kit-update ECO with spares put in after routing it reconnected 130 pins with 19 spares, and sign-off's equivalence check against the patched RTL as synthesized again (`make metal-synth`) passed on the mapped netlist and failed on the unmapped one (run 30). With the step that hangs the copies' shared inputs on a spare BUFx4f and the repair of hold and slew with spare buffers on the global routes (worst changed load there: setup +181.0 ps, hold +17.5 ps, slew 308.2 ps on a net with its own driver), the copy took 21 spares and 150 connections, and equivalence passed again. On run 32's kit-update ECO database it mapped the change and failed sign-off's routing check (below, under Open).
 - The design review of both plans (doc/design_review.rst, section Spare cells and revision 1) found five faults, each fixed as listed there.
 - Placement without the placer's routability mode (flow/config.mk, with the reason).
-- The tree step brings each SRAM pair in 5 ps ahead of its earliest capturing register at both SS and FF, the rule that the clock report holds on the routed database with no margin. When no net of the register tree does, it delays the early leaves of the pair's capturing registers, up to three rounds, and undoes a delayed leaf that would come in after the latest register. It aims the ingress port registers no earlier than the latest register less the clock report's skew limit at SS, with 30 ps to spare, and gives every leaf with a register earlier than that floor up to three stages ahead of its buffer (runs 30 to 33). Since the placement estimate reads the clock's spread narrower than the routes, the end of the global-route stage takes the early leaves again on the global routes, against the latest register less the limit plus 15 ps, each net's early registers on a buffer of their own; the hold that these stages cost is left to the closure ECO stage (commit 841714c, run 34).
+- The tree step brings each SRAM pair in 20 ps ahead of its earliest capturing register at both SS and FF on the placement estimate, the rule that the clock report holds on the routed database with no margin; the margin covers the estimate's error on a pair against its registers, up to 15.6 ps at SS and 11.9 ps at FF in runs 33 and 34, where the register paths into the macros had at least 258 ps of setup slack at SS (run 34). When no net of the register tree does, it delays the early leaves of the pair's capturing registers, up to three rounds, and undoes a delayed leaf that would come in after the latest register. It aims the ingress port registers no earlier than the latest register less the clock report's skew limit at SS, with 30 ps to spare, and gives every leaf with a register earlier than that floor up to three stages ahead of its buffer (runs 30 to 33). Since the placement estimate reads the clock's spread narrower than the routes, the end of the global-route stage takes the early leaves again on the global routes, against the latest register less the limit plus 15 ps, each net's early registers on a buffer of their own; the hold that these stages cost is left to the closure ECO stage (commit 841714c, run 34).
 - `make handoff` builds the views of revision 1 too; the integration notes say what revision 1 changes at the ports.
 
 Open:
