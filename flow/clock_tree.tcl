@@ -499,7 +499,7 @@ set candidates [lsort -real -decreasing -index 2 $candidates]
 # (FF) later against its earliest capturing register than the estimate
 # had it here (W2, W3). An early SRAM clock costs setup on the register
 # paths into the macros and hold on their read data, which on run 34's
-# routed layout had at least 258 ps at SS and 118 ps at FF, and adds hold
+# routed layout had at least 258 ps at SS and 139 ps at FF, and adds hold
 # on the paths into the macros, where W2 had -0.4 ps at FF.
 set ::sram_margin 20.0
 proc pair_target {pair} {
