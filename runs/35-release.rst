@@ -51,9 +51,9 @@ Every SRAM clock pin is ahead of its earliest capturing register at SS, TT and F
 Kit-update ECO and revision 1
 -----------------------------
 
-The kit-update ECO finished. Revision 1's mapping ended as in the trial on run 32: two M2 shorts left by the router at the pins of two spare BUFx4f, so its routing check and the target's last step fail (README, Open).
+The kit-update ECO finished. Its own layout checks (run by hand as above) fail on one line: ``clk`` insertion at SS 404.1 ps against 400, skew 65.2 ps (TT 58.5 ps, FF 56.6 ps). The latest registers are the egress entry group 1's (397.3 to 404.1 ps, +36.5 ps against the mean; 385.4 to 392.3 ps on the closure ECO), the next group ends at 398.2 ps: the raised capacitance of M2 to M7 adds about 12 ps at the end of the tree, and the tree step keeps no room for it under the insertion limit, since it brings early leaves up to the latest register and never brings a late group in. Every SRAM clock pin of the kit-update ECO is ahead of its earliest capturing register at SS, TT and FF (closest W2, by 36.5, 23.8 and 17.1 ps). Revision 1's mapping ended as in the trial on run 32: two M2 shorts left by the router at the pins of two spare BUFx4f, so its routing check and the target's last step fail (README, Open).
 
 Not in this record
 ------------------
 
-The sign-off checks of the closure ECO, the kit-update ECO and revision 1 (``signoff run`` with the release bars, scan shift, four-state simulation, the kit-update ECO's own checks), which the target runs after revision 1, had not finished when this record was written; nor had the kit-update ECO's clock report when the record was first written.
+The sign-off checks of the closure ECO, the kit-update ECO and revision 1 (``signoff run`` with the release bars, scan shift, four-state simulation, the kit-update ECO's own checks), which the target runs after revision 1, had not finished when this record was written.

@@ -33,4 +33,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_are
 32-sram-rule-record,"4b9a113 through placement (fresh clone, empty build folder), 44dd3a6 from the tree step","record run: first closure synthesis to GDS with spare cells and the SRAM rule at both corners, closure ECO, kit-update ECO, checks and sign-off with --record; revision 1 stopped","+55.7 (SS, first closure before the closure ECO); +49.7 (signed-off first closure); +31.1 (kit-update ECO)",0.0,"+8.7 (FF, before the closure ECO); +9.7; +8.3",0,0,12365 (first closure); 12454 (kit-update ECO),,"SIGNOFF PASS first closure (27) and kit-update ECO (28); SRAM clock pins ahead at SS/TT/FF in all (closest W3 at FF: 8.2 / 8.5 / 6.8 ps); own layout checks fail on clk skew at SS 84.3 / 84.4 / 88.4 ps (limit 70, one 5-register leaf of lane 0 18 ps early); closure ECO 34 slew and 125 hold buffers; metal-eco stopped: 0 spare cells found in 48 groups"
 33-release-attempt,"e1ad26f (fresh clone, empty build folder, make signoff SIGNOFF_FLAGS=--release)",release run stopped in the closure ECO stage after the first closure to GDS,"+47.7 (SS, first closure before the closure ECO)",0.0,+8.4 (FF),0,0,,,"first closure only; SRAM clock pins ahead at SS/TT/FF (closest W3 10.0 / 4.7 / 1.7 ps); clk skew at SS 74.1 ps over 70 (global routes 70.5 ps), egress entry group 1 latest at +34.9 ps; 7 pins over the slew limit (worst 348.1 ps); tree step took 113 early leaves; no sign-off"
 34-grt-early-leaves,841714c from the global-route stage on run 33's clock tree database (e1ad26f),"development run: first closure from global route to GDS, closure check and own layout checks only",+50.5 (SS),0.0,"-0.4 (FF, 1 endpoint)",0,0,,,"clk skew at SS 61.2 ps (global routes 60.3); W2/W3 SRAM clock pins after their first register at TT (0.1 / 2.0 ps) and FF (2.9 / 4.5 ps), ahead at SS; 4 pins over the slew limit (worst 345.0 ps); 99 early leaves split on the global routes"
-35-release,"97bcc00 (fresh clone, empty build folder, make signoff SIGNOFF_FLAGS=--release)","release run: first closure, closure ECO, kit-update ECO and revision 1's mapping finished; sign-off checks not finished when recorded","+53.1 (SS, first closure before the closure ECO)",0.0,"+0.06 (FF, before the closure ECO)",0,0,,,"SRAM clock pins ahead at SS/TT/FF on the first closure (closest W2 39.2 / 26.0 / 18.7 ps) and the closure ECO (38.7 / 25.6 / 18.3 ps); clk at SS 392.5 ps skew 62.7 ps (closure ECO 392.3 / 64.0); 4 pins over the slew limit before the closure ECO (worst 346.8 ps), closure ECO 36 slew and 320 hold buffers; tree step delayed 50 leaves for T2/T3; 219 early leaves on the global routes; revision 1 routing: 2 M2 shorts"
+35-release,"97bcc00 (fresh clone, empty build folder, make signoff SIGNOFF_FLAGS=--release)","release run: first closure, closure ECO, kit-update ECO and revision 1's mapping finished; sign-off checks not finished when recorded","+53.1 (SS, first closure before the closure ECO)",0.0,"+0.06 (FF, before the closure ECO)",0,0,,,"SRAM clock pins ahead at SS/TT/FF on the first closure (closest W2 39.2 / 26.0 / 18.7 ps) and the closure ECO (38.7 / 25.6 / 18.3 ps); clk at SS 392.5 ps skew 62.7 ps (closure ECO 392.3 / 64.0); 4 pins over the slew limit before the closure ECO (worst 346.8 ps), closure ECO 36 slew and 320 hold buffers; tree step delayed 50 leaves for T2/T3; 219 early leaves on the global routes; revision 1 routing: 2 M2 shorts; kit-update ECO: own layout checks fail on clk insertion at SS 404.1 ps over 400 (egress entry group 1), skew 65.2 ps, SRAM pins ahead (closest W2 17.1 ps at FF)"
