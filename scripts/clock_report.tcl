@@ -13,8 +13,10 @@ if {[catch load_layout message]} {
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 450]
 set skew_limit [setting CLOCK_SKEW_LIMIT 100]
 
-# The tree step holds the same SRAM rule with 5 ps to spare, so this limit
-# takes no setting.
+# The SRAM rule holds with no margin: each SRAM clock pin must come in by
+# the earliest clock arrival of the registers that take its read data. The
+# tree step aims each pair earlier than that by the margin that the clock
+# tree hook sets and gives its reason for, so this limit takes no setting.
 set sram_late_limit 0.0
 
 set block [ord::get_db_block]

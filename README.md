@@ -54,7 +54,7 @@ Open:
 - Release 1.3 is not declared. Run 35 (runs/35-release.rst) is `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 97bcc00, with the tree step's SRAM margin of 20 ps: the own layout checks of its first closure and of its closure ECO (the signed-off first closure), run by hand on its databases, passed with every SRAM clock pin ahead of its earliest capturing register at SS, TT and FF (closest W2, by 38.7, 25.6 and 18.3 ps on the closure ECO) and `clk` at SS up to 392.3 ps with 64.0 ps of skew; the first closure's closure check had setup +53.1 ps at SS, hold +0.06 ps at FF and four pins over the slew limit, which the closure ECO took with 36 slew and 320 hold buffers. On its kit-update ECO the own layout checks fail on `clk` insertion at SS, 404.1 ps against 400 (the egress entry group 1 latest, 12 ps later than on the closure ECO, from the raised capacitance), with every SRAM clock pin still ahead at all three corners (closest W2 by 17.1 ps at FF) and skew 65.2 ps. Its sign-off checks had not finished when this README was written, so no figure of it is signed off and runs/signoff.csv has no row of it; revision 1's routing check fails as below. Run 32 (record run, runs/32-sram-rule-record.rst): every SRAM clock pin ahead of its earliest capturing register at SS, TT and FF in the first closure, the signed-off first closure (closure ECO) and the kit-update ECO, both of which gave SIGNOFF PASS (27 and 28 passed; setup +49.7 and +31.1 ps at SS, hold +9.7 and +8.3 ps at FF, 62.063 and 62.531 mW, 12,365.5 and 12,453.6 um2, estimates), but `clk` skew at SS of 84.4 and 88.4 ps failed their own layout checks. Run 33 (runs/33-release-attempt.rst) is `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit e1ad26f, whose tree step takes early leaves: its first closure's final database had every SRAM clock pin ahead at SS, TT and FF (closest W3, by 10.0, 4.7 and 1.7 ps), setup +47.7 ps at SS and hold +8.4 ps at FF, seven pins over the slew limit (worst 348.1 ps), and `clk` skew at SS of 74.1 ps against 70, so the run was stopped in its closure ECO. Run 34 (runs/34-grt-early-leaves.rst) takes run 33's clock tree database through the early leaves on the global routes (commit 841714c) to a routed first closure, a development run: `clk` skew at SS 61.2 ps, inside 70, but the window pair W2, W3 comes in after its earliest capturing register at TT (by up to 2.0 ps) and FF (by up to 4.5 ps), since the extracted capacitance of the pair's clock branch up the channel rose from 15.0 to 20.2 fF on the same wire, coupling to the signal routes beside it, which the tree step's placement estimate does not see (run 35's record; the likely cause that run 34's record gave, the split leaves, is not borne out); hold -0.4 ps at FF on one SRAM input and four pins over the slew limit, for the closure ECO stage, which was not run. The records were not committed to runs/signoff.csv, and the spare cells' cost against run 28 is not yet worked out.
 - Revision 1 is not built. `make metal-eco` read the spare cells by a name pattern of its development copy and found none of the flow's (fixed in commit d0a06c6). Tried again on run 32's kit-update ECO database, it mapped revision 1 onto 20 spares with 149 pins reconnected and 88 nets to route (worst changed load on the global routes: setup +180.4 ps, hold +17.5 ps, slew 188.9 ps), but detailed routing of the changed nets with every other wire held ended with two M2 shorts at the pins of two spare BUFx4f (`metal_spare_b7_1_BUFx4f_13` and `metal_spare_b8_0_BUFx4f_13`), which routing those nets again does not clear, so sign-off's routing check fails (2 shorts, 25 corner spacings). The cause is not looked into.
 - Hold and slew of the metal-only change are repaired with spare buffers on the global routes only; after detailed routing the change is judged by sign-off alone, with no second round of spare buffers.
-- `clk` skew at SS against the recovery's 70 ps. The tree step judges the skew on the placement estimate, which reads the clock's spread narrower than the routes: in run 33 the step brought every leaf within 40 ps of the latest register, the global routes gave 70.5 ps and the routed first closure 74.1 ps, with the egress entry group 1 latest at +34.9 ps against the mean, 11.1 ps after the next group, and lane 0's groups earliest. The early leaves on the global routes (run 34) brought the skew to 60.3 ps on the global routes and 61.2 ps routed; run 34's late W2, W3 pair came from coupling on its clock branch up the channel (15.0 fF in run 33, 20.2 fF in run 34 on the same wire), not from the pass, and the tree step's SRAM margin is now 20 ps (run 35: skew 62.7 ps on the first closure, 64.0 ps on the closure ECO, every SRAM pin ahead). The late egress group itself is not acted on: the tree step delays early groups and never brings a late one in, and on run 35's kit-update ECO it sets the insertion delay at SS at 404.1 ps, over the 400 ps limit. The hold that the stages on the global routes cost is left to the closure ECO stage, since the resizer's hold repair stopped on an inconsistent parasitics state (EST-0104) after the pass; the cause in the resizer is not looked into. The kit-update ECO's skew on the new tree has not been measured.
+- `clk` skew at SS against the recovery's 70 ps. The tree step judges the skew on the placement estimate, which reads the clock's spread narrower than the routes: in run 33 the step brought every leaf within 40 ps of the latest register, the global routes gave 70.5 ps and the routed first closure 74.1 ps, with the egress entry group 1 latest at +34.9 ps against the mean, 11.1 ps after the next group, and lane 0's groups earliest. The early leaves on the global routes (run 34) brought the skew to 60.3 ps on the global routes and 61.2 ps routed; run 34's late W2, W3 pair came from coupling on its clock branch up the channel (15.0 fF in run 33, 20.2 fF in run 34 on the same wire), not from the pass; with the tree step's SRAM margin given above, run 35 had 62.7 ps of skew on the first closure and 64.0 ps on the closure ECO, every SRAM pin ahead. The late egress group itself is not acted on: the tree step delays early groups and never brings a late one in, and on run 35's kit-update ECO it sets the insertion delay at SS at 404.1 ps, over the 400 ps limit. The hold that the stages on the global routes cost is left to the closure ECO stage, since the resizer's hold repair stopped on an inconsistent parasitics state (EST-0104) after the pass; the cause in the resizer is not looked into.
 - The kit-update ECO's clock slew at TT (59.8 ps of 60 in release 1.2): the cause is the wire of one stamp leaf net, 86% from the raised capacitance (runs/30-spare-cells.rst); on the placement without the routability mode that pin reads 18.8 ps in the trial, and the fix that the analysis gives (leaf buffers at their registers' centroid) is not built.
 - The kit-update ECO routes every signal net again in detail (about 50 minutes). Three attempts to route only the nets that it changed failed, each for the cause given in runs/19-eco-routing.rst; the full route stays, with the untouched nets on their signed-off global routes.
 - Mutant 90 (bit 2 of the sequencer's shift byte inverted) survives, argued but not proved, and the proof of mutant 94 rests on resets of two cycles or more (runs/17-mutation-survivors.rst). The assumption of mutant 3's proof, that `instant_done` comes once an instant and after the update, is now proved on the unmodified RTL (`make formal`, proof `instant_done_once`). Sign-off's own mutation check counts mutants 3, 90, 91 and 94 as survivors on the RTL with the SRAM gates (its own proof settles mutant 106 there).
